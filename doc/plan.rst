@@ -1,0 +1,296 @@
+Teslin-XBAR implementation plan
+===============================
+
+Teslin-XBAR is the lockstep AXI4 crossbar of an ASIL-D automotive domain
+controller. Two dual-core lockstep clusters, the safety DMA and the
+application-domain bridge reach the LPDDR5X controller and the system SRAM
+through it, at 1.0 GHz in ASAP7. All logic except the twelve SRAM macros and the
+ECC codecs is built twice. The main copy drives the ports, a shadow copy repeats
+its work one cycle later, and two checkers compare the copies every cycle. The
+block is one flat level, ``teslin_xbar``, of about 50,000 placed cells.
+
+What the block shows at its ports and registers is given in the interface
+document (Teslin-XBAR interface). This plan gives how it is built, and derives
+the main sizes and margins.
+
+Units and pipeline
+------------------
+
+Each copy (module ``xbar_core``) contains the units below. The sizes are those
+of one copy.
+
+.. list-table:: Units of one copy
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - Port stage
+     - 6
+     - Skid buffers on every input channel and registers on every output
+   * - Firewall
+     - 4
+     - ``FW_REGIONS`` page-granular regions per initiator, with match and
+       permission registered together
+   * - Regulator
+     - 4
+     - Token buckets for read and write beats
+   * - Initiator tracker
+     - 4
+     - Reorder slots, write-response buffer, response order, beat counters, read
+       split
+   * - Target tracker
+     - 2
+     - Credits, outstanding table, timeouts, isolation
+   * - Arbiter and switch
+     - 2
+     - Round-robin grant per channel with the credit check, 4:1 request select
+   * - Write path
+     - 2
+     - Write-order FIFO, eight-beat W FIFO, replay buffer control
+   * - Configuration registers
+     - 1
+     - Firewall, regulator, timeout, injection and status registers
+
+A request crosses the block in four cycles when nothing waits. The input
+register takes it at the first edge. In the second cycle every region of the
+firewall compares the page of the start address with its base and limit, and the
+match and the permission of each region are registered together. In the third
+cycle the region results are combined, the regulator and the tracker admit the
+request, and a reorder slot or write-response entry is allocated. In the fourth
+cycle the arbiter grants it and the switch loads the target's output register.
+Arbitration and switching share one cycle because the four-cycle bound leaves no
+other place for them. For that reason the arbiter and switch of each target are
+placed under that target's pins, and their requests arrive from registers.
+
+Read data from a target is registered at the pins, encoded and written into the
+initiator's reorder buffer. The slot is read in order in the next cycle, decoded
+and registered at the initiator's pins. That is four cycles against a bound of
+six. The reorder buffer returns responses in each initiator's request order,
+which keeps same-ID order across the two targets.
+
+Credits and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read credit of ``ddr`` is held from the grant until ``rlast`` is registered at
+the target's pins. With a first-beat latency of 40 cycles and 16-beat bursts
+that is about 1 + 1 + 40 + 16 + 1 = 59 cycles, in which four credits carry 64
+beats. Four credits therefore keep ``ddr`` streaming one beat per cycle as long
+as its read latency stays under about 45 cycles. A write credit is held for about
+1 + 1 + 16 + 4 + 1 = 23 cycles with a B latency of 4, in which two credits carry
+32 beats. The two targets together therefore take two read and two write beats
+per cycle when the initiators are paired to distinct targets.
+
+Memories
+--------
+
+.. list-table:: Buffer macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word contents
+   * - Read reorder data, per initiator
+     - ``fakeregfile_128x64``
+     - 4
+     - 64 data bits
+   * - Read reorder checks, per initiator
+     - ``fakeregfile_128x64``
+     - 4
+     - 8 data check bits, 2 response bits, 4 response check bits
+   * - Write replay data, per target
+     - ``fakeram_256x64``
+     - 2
+     - 64 data bits
+   * - Write replay checks, per target
+     - ``fakeram7_256x32``
+     - 2
+     - 8 data check bits, 8 strobes, 5 strobe check bits
+
+Each macro sits behind a wrapper with its own clock gate, which stops its clock
+while ``scan_en`` is 1. The macros have typical views only, so every figure that
+rests on their timing or power is an estimate.
+
+The W path of each target has an eight-beat flop FIFO ahead of its W output
+register. It holds the beats that arrive before the target takes their address,
+and absorbs short stalls, so with a ready target the macros are not in the path.
+A beat that finds the FIFO full is written into the replay buffer. The macros are
+single-port, so once the FIFO has room the buffer is drained one beat per cycle,
+with the read issued a cycle ahead, and the switch takes no W beat for that
+target until the buffer is empty. A stall of N cycles therefore costs about N
+cycles of that target's W channel.
+
+Lockstep
+--------
+
+The copies are ``u_main`` and ``u_shadow``, two instances of ``xbar_core``. A lag
+stage registers every input of the shadow, so it sees each input one cycle after
+the main copy. A second lag stage registers the main copy's compared outputs.
+Two checkers, each with its own XOR and OR tree and its own fault register,
+compare the delayed main outputs with the shadow's. The mismatch reaches
+``fault_lockstep`` three cycles after it is seen at a pin: one cycle in the lag
+stage, one in the first OR level and one in the fault register.
+
+Each asynchronous input is synchronized once, before the split, since two
+synchronizers could resolve a cycle apart and raise a false mismatch. This holds
+for both resets and both directions of the ring crossing. The ring node in
+``rclk`` is duplicated and compared in ``rclk``, and reports on ``fault_ring``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - ``fclk`` 1.0 ns and ``rclk`` 10 ns, asynchronous to each other
+     - 0
+     - 0
+   * - ``shift``
+     - ``sclk`` 10 ns on every register, four staggered groups
+     - 1
+     - 1
+   * - ``capture``
+     - ``sclk`` 10 ns on every register, balanced
+     - 1
+     - 0
+
+A clock multiplexer selects ``sclk`` in place of ``fclk`` and ``rclk`` when
+``test_mode`` is 1. After the floorplan every flip-flop is replaced by a scan
+flip-flop, and the registers are divided into four groups, each a quarter of the
+die by x with equal register counts. Each group has a root multiplexer, which in
+shift mode selects ``sclk`` through a delay line of g steps for group g. Chains
+4g to 4g+3 lie wholly in group g, so no scan path crosses between groups.
+
+ASAP7 scan flip-flops have no asynchronous reset, so the RTL resets
+synchronously behind the two reset synchronizers.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+The offset between consecutive groups must lie between 400 ps and 1 ns at both
+corners, measured from the last register of one group to the first of the next
+and from the first of one to the last of the next. With a delay line of D and a
+spread of s inside each group, the offsets lie between D - s and D + s. SLVT delay
+cells are about 1.6 times slower at SS than at FF, so a line of 500 ps at FF is
+about 800 ps at SS. With 5% derates that gives 475 ps at FF and 840 ps at SS, so
+a group's spread must stay under about 75 ps at FF and 160 ps at SS.
+
+Floorplan and power
+-------------------
+
+Size
+~~~~
+
+The plan's first estimate is about 17,000 registers at 0.36 um2 each with scan
+(SDFHx1 is 1.35 by 0.27 um), 6,200 um2, and about 4,300 um2 of logic. The macros
+cover 4,354 um2 (eight of 8.36 by 33.6 um, two of 16.72 by 42 um and two of 8.36
+by 42 um). At 53% utilization the core is then about 14,850 / 0.53 = 28,000 um2,
+which at 1.6:1 is about 212 by 132 um. The final figures come from the
+synthesized netlist and are given in the results table of the README.
+
+Bands
+~~~~~
+
+.. list-table:: Bands, north to south
+   :header-rows: 1
+
+   * - Band
+     - Depth
+     - Contents
+   * - Port band
+     - about 21 um
+     - the main copy's port stages and both lag stages
+   * - Main copy
+     - about 28 um
+     - the rest of the main copy, each port's units under its pins
+   * - Macro band
+     - about 44 um
+     - the 12 macros under their ports with 1 um halos, codecs and checkers
+   * - Shadow copy
+     - about 38 um
+     - the whole shadow copy, in the same column order
+
+Each band is sized from its contents at 53%. A region keeps each copy's cells in
+its bands, while other cells may share them. The main copy sits near the pins,
+where the port budgets apply, and next to the macros, whose read path has about
+700 ps left after the 240 ps access. The shadow has only register-to-register
+paths. The macro band also keeps the two copies apart.
+
+Pins
+~~~~
+
+The six AXI ports take the north edge in the order of the abutting bridge row:
+``cluster0``, ``cluster1``, ``ddr``, ``sram``, ``dma``, ``bridge``, about 35 um
+each on M5 and M7. A port of 322 pins in 35 um needs one pin per 0.109 um, which
+M5 alone (0.048 um pitch, 729 tracks in 35 um) gives at every other track. The
+targets are central, so every initiator is within two ports of the switch.
+Fault and ring pins are on the west edge, and clock, reset and test pins on the
+south edge.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS bumps sit on a 50 um grid, with one row centred on the macro band,
+and feed M9 and M8 straps and a mesh down to the M1 rails. The full-load estimate
+is about 65 mW, of which 34 mW is in the macros and about 14 mW in the registers'
+clock pins. Over a die of about 0.0275 mm2 that is 2.4 W/mm2, and about
+3.9 W/mm2 in the macro band, so the straps are densest over the macros. The
+static drop limit is 3% at 1.25 times full-load power, which is 2.4% at the
+workload's own power, or 16.8 mV of the 0.7 V typical supply. The shift workload
+is held to the same limit.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Every path is registered at the pins. The worst input budget is 550 ps
+(``ddr``), which leaves 1000 - 550 - 30 = 420 ps for the input path after the
+setup uncertainty. The worst output budget is also 550 ps, which leaves 420 ps,
+or about 360 ps after the register's clock-to-output delay. The macros' inputs
+need 50 ps of hold at every corner and about 900 of them carry timing, so their
+launching registers are placed and clocked to keep hold buffering small. SLVT
+cells are kept under 28% of the cell count, and hold buffers under 8% of the cell
+area.
+
+Cells
+~~~~~
+
+.. list-table:: Cell estimate at synthesis
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Port stages, both copies
+     - 8,000
+   * - Firewalls at 8 regions, both copies
+     - 16,000 (about 2,000 for each region added or removed)
+   * - Trackers, regulators, arbiters and switches, both copies
+     - 16,000
+   * - Configuration registers and read-back, both copies
+     - 6,000
+   * - Lag stages, checkers, ECC codecs and ring nodes
+     - 11,000
+   * - Total
+     - 57,000
+
+Scan adds no cells, while the clock tree and repair add about 10%. The first
+synthesis decides ``FW_REGIONS`` between 4 and 16, to come nearest 50,000 placed
+cells.
+
+Verification and sign-off
+-------------------------
+
+Two Murphi models check the transaction rules and the tracker pipeline before
+the tracker RTL is trusted (Protocol model). A transaction-level reference model
+feeds the testbench's scoreboard. The self-checking testbench is written from the
+interface document, and its workload run gives the throughput figures and the
+activity for power. Sign-off uses the installed ``signoff`` command with
+``signoff/teslin_xbar.toml``, which includes the locked limits.

@@ -416,7 +416,10 @@ passed on with the hop count decreased by one, and a response is passed on
 unchanged. A frame that is passed on leaves ``ring_out`` two ``rclk`` cycles
 after it arrives. The node answers a request it takes with a response frame once
 ``fclk`` has applied the access. The ring master keeps one request outstanding
-at a time and waits for its response before the next one.
+at a time and waits for its response before the next one. A request for this
+node that arrives while it is still busy with the previous one, and any frame
+that arrives while it sends a response, is dropped. A request with a command
+other than read or write gets no response.
 
 A write is applied whole or not at all, and is acknowledged only once ``fclk``
 has applied it. A request that reaches the node while ``fclk`` is in reset is
@@ -506,8 +509,8 @@ Fault injection
 ~~~~~~~~~~~~~~~
 
 A write to ``FAULT_INJECT`` with bit 31 set flips bit 10:0 of the main copy's
-compared vector in exactly one cycle, the cycle after ``fclk`` applies the
-write. An AXI output bit is then seen inverted at its pin for that cycle. With
+compared vector in exactly one cycle, the second cycle after ``fclk`` applies
+the write. An AXI output bit is then seen inverted at its pin for that cycle. With
 bit 30 set as well, the main ring node instead inverts bit 0 of byte 0 of the
 response frame to this write, and ``fault_ring`` rises within four ``rclk``
 cycles. Bit 31 reads back as zero once the flip is made.

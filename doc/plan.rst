@@ -132,6 +132,36 @@ compare the delayed main outputs with the shadow's. The mismatch reaches
 ``fault_lockstep`` three cycles after it is seen at a pin: one cycle in the lag
 stage, one in the first OR level and one in the fault register.
 
+The compared vector has 1,393 bits. Its first 816 bits are the AXI outputs, in
+the order that the interface document gives, and the rest follow.
+
+.. list-table:: Compared vector from bit 816
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 816 to 820
+     - ``fault_ecc_corrected``, ``fault_ecc_uncorrected``, ``fault_timeout``,
+       ``fault_isolated[1:0]``
+   * - 821 to 855
+     - configuration acknowledge, read data (32 bits), error and ring injection
+   * - 856 to 887
+     - ``ECC_INJECT`` register
+   * - 888 to 899
+     - lockstep injection pulse and bit index
+   * - 900 + 82 *i* to 981 + 82 *i*
+     - reorder buffer of initiator *i*: write enable, write address (7), write
+       data (64), response (2), read enable, read address (7)
+   * - 1228 + 82 *t* to 1309 + 82 *t*
+     - replay buffer of target *t*: enable, write, address (8), write data (64),
+       strobes (8)
+   * - 1392
+     - reset state of the copy, compared in every cycle
+
+The injection flip is made from a registered one-hot mask, so that each output
+pin sees a single XOR gate. It lands in the cycle after the copy's injection
+pulse.
+
 Each asynchronous input is synchronized once, before the split, since two
 synchronizers could resolve a cycle apart and raise a false mismatch. This holds
 for both resets and both directions of the ring crossing. The ring node in

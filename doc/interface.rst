@@ -196,7 +196,17 @@ initiators writing one address, or one writing while another reads it, depends
 on the grant order and is free. ``awqos`` and ``arqos`` are passed through and do
 not change the grant.
 
-Write data reaches each target in the order of its granted write addresses. The
+An initiator's requests are granted in its own request order on each channel,
+so a request that waits for a credit holds back its later requests on that
+channel. In a cycle with both a grant and a credit return at one target, the
+returned credit serves grants from the next cycle.
+
+Write data reaches each target in the order of its granted write addresses.
+Beats for a target leave in the order they were taken: those in the W FIFO
+first, then those in the replay buffer, then new ones. While the FIFO is full,
+new beats are written behind the stored ones in the replay buffer, and once the
+FIFO has room the switch takes no new beat for that target until the buffer is
+empty. The
 block may hold ``wready`` low on an initiator port until the address of that
 burst has been accepted on the same port, so an initiator must not wait for
 ``wready`` before it presents ``awvalid``. ``rlast`` and ``wlast`` are always
@@ -290,15 +300,23 @@ initiator is answered with SLVERR (a read at once, as for a miss, and a write
 once its ``wlast`` has been taken). The request stays presented, because AXI4
 forbids taking it back. While it stays presented, later requests for that
 target are answered with SLVERR without being sent. If the target accepts it
-later, the response is discarded, and the write's beats are sent with ``wstrb``
-of zero.
+later, the response is discarded. The beats of a timed-out write still pass
+through the W path in order, and every beat of that burst leaves the W output
+with ``wstrb`` of zero. The eight-beat W FIFO and the 256-beat replay buffer
+hold a whole burst behind an address that is not accepted.
 
 The response timer of a target counts consecutive cycles in which the target
 owes a handshake and gives none. The target owes one while it has an
 outstanding read, while it has a write whose beats have all been sent and whose
-B response has not come, and while a W beat is presented to it. Any R, B or W
-handshake at that target restarts the timer. A stalled initiator never makes a
-target owe anything, so it can't have a healthy target isolated.
+B response has not come, and while a W beat of a burst whose address it has
+accepted is presented to it. Any R, B or W handshake at that target restarts the
+timer. A stalled initiator never makes a target owe anything, so it can't have a
+healthy target isolated.
+
+The block keeps its record of every request it has sent, with its credit and its
+place in the ID order, until the target's own response, even after the initiator
+has been answered by a timeout or by isolation. A late response is matched to
+that record and discarded, and never to a newer request with the same ID.
 
 When the response timer reaches the limit, the target is isolated until
 ``fclk_rst_n``, and ``fault_isolated`` shows it. Each outstanding read ends with
@@ -306,11 +324,17 @@ its remaining beats as SLVERR with data of zero, and each outstanding write is
 answered with SLVERR once its ``wlast`` has been taken. Later requests to that
 target are answered with SLVERR. Late responses are taken and discarded. Valid
 signals already asserted towards the target stay asserted until their
-handshake, and no new transfer is started.
+handshake, and no new transfer is started. Every other beat stored for that
+target is discarded, and the remaining beats of every open write to it are
+taken from the initiators and dropped, including those of writes already
+answered by an acceptance timeout.
 
-If the W output of a target waits for the beats of a burst whose address was
-sent for as long as the response limit, the block completes the burst towards
-the target with beats of ``wstrb`` zero and ``wlast`` on the last, and answers
+The W timer of a target counts the cycles in which its W output waits for a
+beat of a burst whose address was sent and the initiator that owes the beat
+presents none at its port. If it reaches the response limit, the block
+completes the burst towards
+the target with beats of ``wstrb`` zero and ``wlast`` on the last (beats
+already sent keep their strobes), and answers
 the initiator's write with SLVERR. The initiator's later beats of that burst are
 taken and dropped up to its ``wlast``. This timeout does not isolate the target.
 

@@ -584,7 +584,9 @@ the first cycle after the reset ends is served normally once ``awready`` or
 ``arready`` rises.
 
 A reset of ``rclk`` alone stops the ring node, drops any frame in progress and
-clears ``fault_ring``. ``ring_out_valid`` is low while it is asserted. The
+clears ``fault_ring``. The node leaves reset at the third ``rclk`` edge after
+``rclk_rst_n`` rises. It takes a frame whose first byte is sampled at the fourth
+edge or later, and drops whole a frame that was already under way at the third. ``ring_out_valid`` is low while it is asserted. The
 configuration is left as it is. A write whose frame was complete before the
 reset is either applied whole or not at all.
 

@@ -38,6 +38,7 @@ module xbar_ring_node (
   node_state_t state;
   frame_mode_t frame_mode;
   logic [2:0]  in_index;
+  logic        skip_frame;
   logic        frame_start;
   logic        request_byte;
   logic        hop_zero;
@@ -65,8 +66,17 @@ module xbar_ring_node (
     end
   end
 
+  // Drop whole a frame that was already under way when the reset ended
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_frame <= ring_in_valid;
+    end else if (!ring_in_valid) begin
+      skip_frame <= 1'b0;
+    end
+  end
+
   // Classify a frame by its first byte
-  assign frame_start = ring_in_valid && in_index == 3'd0;
+  assign frame_start = ring_in_valid && in_index == 3'd0 && !skip_frame;
   assign request_byte = !ring_in_data[7];
   assign hop_zero = ring_in_data[6:0] == 7'd0;
   assign take_start = frame_start && request_byte && hop_zero && state == IDLE && !cfg_ack;

@@ -1,0 +1,183 @@
+# Teslin-XBAR
+
+TOP := teslin_xbar
+THREADS ?= 4
+BUILD := build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+# RTL sources, from design.json where it exists
+DESIGN_JSON := design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
+                                   print(" ".join(value if isinstance(value, list) else [value]))')
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDE := $(call design_field,inc)
+else
+RTL_SOURCES := $(sort $(wildcard rtl/top/*.sv rtl/core/*.sv))
+RTL_FILES := $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+RTL_INCLUDE :=
+endif
+RTL_MODELS := $(sort $(wildcard rtl/models/*.sv rtl/models/*.v))
+
+# Firewall regions for a trial synthesis; left empty, the RTL's own default holds, which sign-off reads too
+FW_REGIONS ?=
+RTL_PARAMETERS := $(if $(FW_REGIONS),FW_REGIONS=$(FW_REGIONS))
+
+# Registers that may keep an asynchronous reset: the two reset synchronizers
+ASYNC_FLOPS := u_?clk_reset.*
+
+# Constraints by mode
+SDC_FUNC := flow/sdc/$(TOP)_func.sdc
+SDC_SHIFT := flow/sdc/$(TOP)_shift.sdc
+SDC_CAPTURE := flow/sdc/$(TOP)_capture.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
+
+include tools/tools.mk
+
+# Rewrites a stamp only when the content of its inputs or the settings differ, so that dates alone redo nothing
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: all ci synth eqcheck eqcheck-synth check-scan check-scan-case check-lockstep-reset check-lockstep-reset-case model bench clean FORCE
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEFS) \
+               $(PLATFORM_DIR)/setRC.tcl /opt/signoff/sdc.tcl
+SDC_COPIES := $(addprefix $(SYNTH_DIR)/,$(notdir $(SDC_FILES)))
+
+synth: $(SYNTH_NETLIST) $(SDC_COPIES)
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS) parameters=$(RTL_PARAMETERS) vt=$(SYNTH_VT) async=$(ASYNC_FLOPS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(THREADS) threads"
+	@rm -rf $@ $(SYNTH_DIR)/stages
+	@$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells_by_vt.txt
+
+# Copies of the constraints beside the netlist, for the later stages
+$(SDC_COPIES): $(SYNTH_DIR)/%: flow/sdc/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Stages of the physical flow, from the floorplan on. flow/stages.mk reads SYNTH_NETLIST and the SDC copies
+# beside it, defines the targets below, and sets PLACED_NETLIST to the netlist that global placement writes.
+ifneq ($(wildcard flow/stages.mk),)
+include flow/stages.mk
+else
+floorplan place cts route final:
+	@echo "$@: flow/stages.mk does not exist yet, so this stage has no recipe" >&2; exit 1
+endif
+PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
+
+# Equivalence with the RTL, of the placed netlist (eqcheck) and of the synthesized one (eqcheck-synth)
+EQUIV_DIR := $(BUILD)/eqcheck
+
+define equivalence
+$(EQUIV_DIR)/$(1)/inputs.sha256: $(2) $(SYNTH_NETLIST) FORCE
+	$$(call write_stamp,$(2) $(SYNTH_NETLIST) $$(RTL_FILES) $$(EQUIV_JOB) tools/tools.mk tools/eqcheck_netlist.py $$(SYNTH_LIBS),$$(TOOL_VERSIONS) parameters=$$(RTL_PARAMETERS))
+
+$(EQUIV_DIR)/$(1)/verdict.txt: $(EQUIV_DIR)/$(1)/inputs.sha256
+	@echo "eqcheck: $(2) against the RTL"
+	@! sha256sum $$(RTL_FILES) | grep -vxF -f $(SYNTH_DIR)/inputs.sha256 \
+	  || { echo "eqcheck: the RTL above changed after synthesis, so the stages no longer fit it" >&2; exit 1; }
+	@rm -rf $$@ $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/report.json $(EQUIV_DIR)/$(1)/eqcheck.log
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
+	@echo "eqcheck: writing the reference of the RTL"
+	@$$(call EQUIV_REF_CMD,$(EQUIV_DIR)/$(1)/in) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
+	@$$(call EQUIV_NETLIST_CMD,$(2),$(EQUIV_DIR)/$(1)/in/netlist.v)
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	@$$(call EQUIV_JOB_CMD,$(EQUIV_DIR)/$(1)/job.yaml)
+	@echo "eqcheck: proving, with at most $(EQUIV_WALL_S) s"
+	@start=$$$$(date +%s); $$(call EQUIV_CMD,$(EQUIV_DIR)/$(1)) > $(EQUIV_DIR)/$(1)/run.log 2>&1 \
+	  || { tail -5 $(EQUIV_DIR)/$(1)/run.log; echo "eqcheck: FAIL, $(2) is not proved equal to the RTL" >&2; exit 1; }; \
+	  echo "$(2): proved in $$$$(( $$$$(date +%s) - start )) s" > $$@.new
+	@grep -h "Verdict" $(EQUIV_DIR)/$(1)/run.log | tail -1 >> $$@.new
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(eval $(call equivalence,synth,$(SYNTH_NETLIST)))
+$(eval $(call equivalence,place,$(PLACED_NETLIST)))
+
+eqcheck: $(EQUIV_DIR)/place/verdict.txt
+eqcheck-synth: $(EQUIV_DIR)/synth/verdict.txt
+
+# Scan enables of the placed netlist
+CHECK_DIR := $(BUILD)/checks
+SCAN_CHECK = python3 checks/check_scan_enable.py $(foreach lib,$(SYNTH_CELL_LIBS),--lib $(lib)) \
+             $(foreach lib,$(SYNTH_MACRO_LIBS),--macro-lib $(lib))
+
+check-scan: $(CHECK_DIR)/scan_enable.txt
+
+$(CHECK_DIR)/inputs.sha256: $(PLACED_NETLIST) FORCE
+	$(call write_stamp,$(PLACED_NETLIST) checks/check_scan_enable.py $(SYNTH_LIBS),)
+
+$(CHECK_DIR)/scan_enable.txt: $(CHECK_DIR)/inputs.sha256
+	@rm -f $@
+	@$(SCAN_CHECK) --top $(TOP) $(PLACED_NETLIST) | tee $@.new
+	@mv $@.new $@
+
+# Shows the scan-enable check failing on a netlist whose scan flops and clock gates break the rule
+check-scan-case:
+	@! $(SCAN_CHECK) --top scan_enable_bad tests/cases/scan_enable_bad.v
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -f model/Makefile model
+
+# A stuck shadow reset must raise fault_lockstep; the second target shows the check failing on a design
+# whose reset comparison is masked
+LOCKSTEP_CHECK = $(call SIM_CMD,lockstep_reset_tb,$(BENCH_RTL) checks/lockstep_reset_tb.sv)
+
+check-lockstep-reset:
+	@mkdir -p $(CHECK_DIR)
+	@$(LOCKSTEP_CHECK) < /dev/null > $(CHECK_DIR)/lockstep_reset.log 2>&1 || { cat $(CHECK_DIR)/lockstep_reset.log; exit 1; }
+	@grep -q "LOCKSTEP RESET PASS" $(CHECK_DIR)/lockstep_reset.log
+	@grep "lockstep reset check" $(CHECK_DIR)/lockstep_reset.log
+
+check-lockstep-reset-case:
+	@mkdir -p $(CHECK_DIR)
+	@! $(LOCKSTEP_CHECK) +mask_reset_compare < /dev/null > $(CHECK_DIR)/lockstep_reset_case.log 2>&1
+	@grep "fault_lockstep is" $(CHECK_DIR)/lockstep_reset_case.log
+
+# Testbench runs, one for each entry of design.json's bench plusargs, with the first clock's period last
+BENCH_DIR := $(BUILD)/bench
+BENCH_RTL = $(foreach dir,$(RTL_INCLUDE),+incdir+$(dir)) $(RTL_FILES) $(filter-out $(RTL_FILES),$(RTL_MODELS))
+
+bench:
+	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) names the bench, and it does not exist" >&2; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; \
+	    print(bench["top"]); print(" ".join(bench["files"])); print(" ".join("+incdir+" + d for d in bench.get("inc") or []) \
+	    + (" --timescale " + bench["timescale"] if bench.get("timescale") else "")); \
+	    [print(args) for args in bench.get("plusargs") or [""]]' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' > $(BENCH_DIR)/period.txt
+	@{ read top; read files; read includes; number=0; failed=0; \
+	  while read -r args; do \
+	    number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
+	    echo "bench: run $$number $$args"; \
+	    if $(call SIM_CMD,$$top,$(BENCH_RTL) $$files $$includes $$args +period_ns=$$(cat $(BENCH_DIR)/period.txt)) < /dev/null > $$log 2>&1 \
+	       && grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "bench: run $$number passed"; \
+	    else echo "bench: run $$number failed, see $$log"; failed=1; fi; \
+	  done; exit $$failed; } < $(BENCH_DIR)/runs.txt
+
+# What CI runs for the flow: synthesis, the stages through global placement, and the proofs on the placed netlist
+ci: synth place eqcheck check-scan check-lockstep-reset
+
+all: ci
+
+clean::
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(BENCH_DIR)

@@ -1,0 +1,140 @@
+# Power grid
+
+source [file join [file dirname [info script]] settings.tcl]
+set stage_dir $build_dir/pdn
+file mkdir $stage_dir
+
+read_db $build_dir/scan/$design.odb
+source $build_dir/floorplan/bands.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay rails, a mesh up to M7, and the bump straps on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width_top -pitch $strap_pitch_top -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width $strap_width_top -pitch $strap_pitch_top -offset 2.5
+
+# Join the layers. The cut pitches on V6 and V8 keep the via arrays within the kit's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Strap every macro from its M4 pins up to M9, twice as densely as the core above M6. Each macro carries its own
+# M7 straps, because the core's M7 pitch is wider than the narrow macros and could miss one net over them.
+# The grid's halo is half the rows' cut, so that the core straps still reach the first rail beside each macro.
+define_pdn_grid -name macros -macro -cells $macro_masters -halo [list [expr {$macro_halo / 2}]] -grid_over_pg_pins \
+    -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width 1.2 -pitch [expr {$strap_pitch_top / 2}] -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# Find the M9 straps of a supply net, each as its centre in x and its extent in y
+proc top_straps {net_name} {
+    global block dbu
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+                [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+        }
+    }
+    return $straps
+}
+
+# Put the bumps on a 50 um grid with one row centred on the macro band, each rail on its own straps
+set straps [dict create VDD [top_straps VDD] VSS [top_straps VSS]]
+lassign $band_macro band_bottom band_top
+set row_middle [expr {($band_bottom + $band_top) / 2}]
+set rows {}
+for {set y [expr {$row_middle - floor(($row_middle - $core_y0) / $bump_pitch) * $bump_pitch}]} {$y <= $core_y1} \
+        {set y [expr {$y + $bump_pitch}]} {
+    lappend rows $y
+}
+set columns [expr {int(($core_x1 - $core_x0 - $strap_width_top) / ($bump_pitch / 2)) + 1}]
+set first_x [expr {($core_x0 + $core_x1) / 2 - ($columns - 1) * $bump_pitch / 4}]
+set bumps {}
+foreach net {VDD VSS} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+}
+set vsrc [open $stage_dir/bumps.csv w]
+puts $vsrc "# Written by flow/scripts/pdn.tcl: net, x, y, pad size in um"
+foreach y $rows {
+    set row_index [lsearch $rows $y]
+    for {set column 0} {$column < $columns} {incr column} {
+        set net [expr {($column + $row_index) % 2 ? "VSS" : "VDD"}]
+        set want [expr {$first_x + $column * $bump_pitch / 2}]
+        set pad_bottom [expr {max($y - $bump_pad / 2, $core_y0)}]
+        set pad_top [expr {min($y + $bump_pad / 2, $core_y1)}]
+        set x ""
+        foreach strap [dict get $straps $net] {
+            lassign $strap centre bottom top
+            if {$bottom <= $pad_bottom && $top >= $pad_top && ($x eq "" || abs($centre - $want) < abs($x - $want))} {
+                set x $centre
+            }
+        }
+        if {$x eq ""} { fail_check "no $net strap under the bump at ($want, $y)" }
+        set pin [odb::dbBPin_create [$block findBTerm $net]]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] \
+            [expr {round(($x - $strap_width_top / 2) * $dbu)}] [expr {round($pad_bottom * $dbu)}] \
+            [expr {round(($x + $strap_width_top / 2) * $dbu)}] [expr {round($pad_top * $dbu)}]
+        $pin setPlacementStatus FIRM
+        puts $vsrc [format "%s, %.3f, %.3f, %.1f" $net $x $y $bump_pad]
+        lappend bumps $net
+    }
+}
+close $vsrc
+puts "Bumps: [llength [lsearch -all $bumps VDD]] VDD and [llength [lsearch -all $bumps VSS]] VSS in [llength $rows] rows"
+
+# Count supply pins left without a net
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "  unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr loose
+        }
+    }
+}
+puts "Supply pins without a net: $loose"
+if {$loose} { fail_check "$loose supply pins are not connected" }
+
+# Check that each supply net is one connected grid
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning -error_file $stage_dir/$net.grid.rpt} message]} {
+        fail_check "power grid of $net: $message"
+    }
+}
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

@@ -1,0 +1,75 @@
+# Physical stages
+
+FLOW_SCRIPTS := flow/scripts
+FLOW_SETTINGS := $(FLOW_SCRIPTS)/settings.tcl
+OPENROAD ?= openroad
+
+STAGE_ENV = BUILD_DIR='$(abspath $(BUILD))' NETLIST='$(abspath $(SYNTH_NETLIST))' \
+            SDC_FILE='$(abspath $(SYNTH_DIR)/$(TOP)_func.sdc)' THREADS='$(THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)'
+
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).def
+SCAN_DB := $(BUILD)/scan/$(TOP).def
+PDN_DB := $(BUILD)/pdn/$(TOP).def
+PLACE_DB := $(BUILD)/place/$(TOP).def
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+
+.PHONY: floorplan scan pdn place floorplan-check floorplan-check-case picture ir-estimate
+
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB) floorplan-check
+
+# Runs one stage: $(1) is its name, $(2) its script, $(3) the inputs whose content decides whether it runs again.
+# PNR_RUN comes from tools/tools.mk and must stop with a non-zero exit on any error in the script.
+define stage
+$(BUILD)/$(1)/inputs.sha256: $(3) $(FLOW_SETTINGS) FORCE
+	$$(call write_stamp,$(3) $(FLOW_SETTINGS),$$(TOOL_VERSIONS) threads=$$(THREADS))
+
+$(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha256
+	$$(if $$(PNR_RUN),,$$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	@echo "$(1): $(2), $$(THREADS) threads"
+	@start=$$$$(date +%s); $$(STAGE_ENV) $$(PNR_RUN) $(2) 2>&1 | tee $(BUILD)/$(1)/$(1).log; \
+	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
+	@test -s $(BUILD)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call stage,floorplan,$(FLOW_SCRIPTS)/floorplan.tcl,$(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl \
+    $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/macro_check.tcl))
+$(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,$(FLOORPLAN_DB) $(FLOW_SCRIPTS)/scan_swap.tcl))
+$(eval $(call stage,pdn,$(FLOW_SCRIPTS)/pdn.tcl,$(SCAN_DB) $(FLOW_SCRIPTS)/pdn.tcl))
+$(eval $(call stage,place,$(FLOW_SCRIPTS)/place.tcl,$(PDN_DB) $(SYNTH_DIR)/$(TOP)_func.sdc $(FLOW_SCRIPTS)/place.tcl \
+    $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/macro_check.tcl))
+
+$(PLACED_NETLIST): $(PLACE_DB)
+$(SYNTH_DIR)/$(TOP)_func.sdc: $(SYNTH_NETLIST)
+
+# Floorplan and scan targets of the placed layout
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings $(FLOW_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef
+
+floorplan-check: $(BUILD)/place/floorplan_check.txt
+
+$(BUILD)/place/floorplan_check.txt: $(PLACE_DB) $(SCAN_DB) checks/floorplan_check.py $(FLOW_SETTINGS)
+	$(FLOORPLAN_CHECK) --floorplan $(SCAN_DB) $(PLACE_DB) | tee $@.new
+	mv $@.new $@
+
+# Shows the floorplan check failing on a cut-down layout with one AXI pin moved to the south edge
+floorplan-check-case:
+	! $(FLOORPLAN_CHECK) --only pins tests/cases/floorplan_pin_south.def
+
+# Picture of the placed layout, and a 600-pixel copy
+picture: $(BUILD)/place/layout.png
+
+$(BUILD)/place/layout.png: $(PLACE_DB) $(FLOW_SCRIPTS)/image.tcl
+	BUILD_DIR='$(abspath $(BUILD))' PLATFORM_DIR='$(PLATFORM_DIR)' QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/image.tcl 2>&1 | tee $(BUILD)/place/image.log
+
+# Static drop of the placed grid at an estimated full load, before the workload gives the real one
+ir-estimate: $(BUILD)/place/reports/power_estimate.rpt
+
+$(BUILD)/place/reports/power_estimate.rpt: $(PLACE_DB) $(FLOW_SCRIPTS)/ir_estimate.tcl
+	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW_SCRIPTS)/ir_estimate.tcl 2>&1 | tee $(BUILD)/place/ir_estimate.log
+
+clean::
+	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place

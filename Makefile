@@ -47,7 +47,7 @@ define write_stamp
 endef
 
 FORCE:
-.PHONY: all ci synth eqcheck eqcheck-synth check-scan check-scan-case check-lockstep-reset check-lockstep-reset-case model bench clean FORCE
+.PHONY: all ci synth equiv equiv-synth check-scan check-scan-case check-lockstep-reset check-lockstep-reset-case model bench clean FORCE
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -82,27 +82,27 @@ floorplan place cts route final:
 endif
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 
-# Equivalence with the RTL, of the placed netlist (eqcheck) and of the synthesized one (eqcheck-synth)
-EQUIV_DIR := $(BUILD)/eqcheck
+# Equivalence with the RTL, of the placed netlist (equiv) and of the synthesized one (equiv-synth)
+EQUIV_DIR := $(BUILD)/equiv
 
 define equivalence
 $(EQUIV_DIR)/$(1)/inputs.sha256: $(2) $(SYNTH_NETLIST) FORCE
-	$$(call write_stamp,$(2) $(SYNTH_NETLIST) $$(RTL_FILES) $$(EQUIV_JOB) tools/tools.mk tools/eqcheck_netlist.py $$(SYNTH_LIBS),$$(TOOL_VERSIONS) parameters=$$(RTL_PARAMETERS))
+	$$(call write_stamp,$(2) $(SYNTH_NETLIST) $$(RTL_FILES) $$(EQUIV_FILES) tools/tools.mk $$(SYNTH_LIBS),$$(TOOL_VERSIONS) parameters=$$(RTL_PARAMETERS))
 
 $(EQUIV_DIR)/$(1)/verdict.txt: $(EQUIV_DIR)/$(1)/inputs.sha256
-	@echo "eqcheck: $(2) against the RTL"
+	@echo "equiv: $(2) against the RTL"
 	@! sha256sum $$(RTL_FILES) | grep -vxF -f $(SYNTH_DIR)/inputs.sha256 \
-	  || { echo "eqcheck: the RTL above changed after synthesis, so the stages no longer fit it" >&2; exit 1; }
-	@rm -rf $$@ $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/report.json $(EQUIV_DIR)/$(1)/eqcheck.log
+	  || { echo "equiv: the RTL above changed after synthesis, so the stages no longer fit it" >&2; exit 1; }
+	@rm -rf $$@ $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/report.json $(EQUIV_DIR)/$(1)/run.log
 	@mkdir -p $(EQUIV_DIR)/$(1)/in
-	@echo "eqcheck: writing the reference of the RTL"
+	@echo "equiv: writing the reference of the RTL"
 	@$$(call EQUIV_REF_CMD,$(EQUIV_DIR)/$(1)/in) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
 	@$$(call EQUIV_NETLIST_CMD,$(2),$(EQUIV_DIR)/$(1)/in/netlist.v)
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
 	@$$(call EQUIV_JOB_CMD,$(EQUIV_DIR)/$(1)/job.yaml)
-	@echo "eqcheck: proving, with at most $(EQUIV_WALL_S) s"
+	@echo "equiv: proving, with at most $(EQUIV_WALL_S) s"
 	@start=$$$$(date +%s); $$(call EQUIV_CMD,$(EQUIV_DIR)/$(1)) > $(EQUIV_DIR)/$(1)/run.log 2>&1 \
-	  || { tail -5 $(EQUIV_DIR)/$(1)/run.log; echo "eqcheck: FAIL, $(2) is not proved equal to the RTL" >&2; exit 1; }; \
+	  || { tail -5 $(EQUIV_DIR)/$(1)/run.log; echo "equiv: FAIL, $(2) is not proved equal to the RTL" >&2; exit 1; }; \
 	  echo "$(2): proved in $$$$(( $$$$(date +%s) - start )) s" > $$@.new
 	@grep -h "Verdict" $(EQUIV_DIR)/$(1)/run.log | tail -1 >> $$@.new
 	@mv $$@.new $$@
@@ -112,8 +112,8 @@ endef
 $(eval $(call equivalence,synth,$(SYNTH_NETLIST)))
 $(eval $(call equivalence,place,$(PLACED_NETLIST)))
 
-eqcheck: $(EQUIV_DIR)/place/verdict.txt
-eqcheck-synth: $(EQUIV_DIR)/synth/verdict.txt
+equiv: $(EQUIV_DIR)/place/verdict.txt
+equiv-synth: $(EQUIV_DIR)/synth/verdict.txt
 
 # Scan enables of the placed netlist
 CHECK_DIR := $(BUILD)/checks
@@ -175,7 +175,7 @@ bench:
 	  done; exit $$failed; } < $(BENCH_DIR)/runs.txt
 
 # What CI runs for the flow: synthesis, the stages through global placement, and the proofs on the placed netlist
-ci: synth place eqcheck check-scan check-lockstep-reset
+ci: synth place equiv check-scan check-lockstep-reset
 
 all: ci
 

@@ -38,6 +38,7 @@ EQUIV_REF_CMD = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(li
 EQUIV_NETLIST_CMD = python3 tools/eqcheck_netlist.py --top $(TOP) --port scan_out \
                     $(foreach vt,R L SL,--drop-cell TAPCELL_ASAP7_75t_$(vt)) $(1) $(2)
 EQUIV_JOB := tools/eqcheck.job
+EQUIV_FILES := $(EQUIV_JOB) tools/eqcheck_netlist.py
 EQUIV_CLOCKS := fclk rclk sclk
 EQUIV_WALL_S := 3600
 EQUIV_JOB_CMD = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" \

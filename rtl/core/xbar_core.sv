@@ -228,6 +228,7 @@ module xbar_core #(
   logic [1:0]        burst_error;
   logic [1:0]        error_index;
   logic [1:0][1:0]   write_discard;
+  logic [1:0][1:0]   write_accepted;
   logic [1:0][3:0]   abandon;
   logic [1:0][1:0]   abandon_index;
   logic [1:0][3:0]   tw_offer;
@@ -576,6 +577,7 @@ module xbar_core #(
       .burst_error    (burst_error[t]),
       .error_index    (error_index[t]),
       .discard        (write_discard[t]),
+      .address_accepted (write_accepted[t]),
       .b_valid        (b1_valid[t]),
       .b_id           (b1_beat[t][9:0]),
       .b_resp         (b1_beat[t][11:10]),
@@ -599,6 +601,7 @@ module xbar_core #(
       .isolated                (isolated[t]),
       .response_limit          (timeout[t][31:16]),
       .discard                 (write_discard[t]),
+      .address_accepted        (write_accepted[t]),
       .t_wdata                 (t_wdata[t]),
       .t_wstrb                 (t_wstrb[t]),
       .t_wlast                 (t_wlast[t]),

@@ -23,6 +23,7 @@ module xbar_target_writes (
   input  logic                 burst_error,
   input  logic                 error_index,
   output logic [1:0]           discard,
+  output logic [1:0]           address_accepted,
 
   input  logic                 b_valid,
   input  logic [9:0]           b_id,
@@ -67,6 +68,7 @@ module xbar_target_writes (
   assign credit_ok = any_free || b_take;
   assign alloc_index = any_free ? entry_valid[0] : owner_index;
   assign discard = entry_discard;
+  assign address_accepted = entry_accepted;
 
   assign accepted = aw_valid && aw_ready;
   assign waiting = aw_valid && !aw_ready && !aw_blocked;

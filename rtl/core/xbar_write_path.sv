@@ -19,6 +19,7 @@ module xbar_write_path (
   input  logic            isolated,
   input  logic [15:0]     response_limit,
   input  logic [1:0]      discard,
+  input  logic [1:0]      address_accepted,
 
   output logic [63:0]     t_wdata,
   output logic [7:0]      t_wstrb,
@@ -126,9 +127,12 @@ module xbar_write_path (
   assign push_strb = replay_inflight ? replay_read_strb : offer_strb[in_initiator];
   assign push_error = replay_inflight && replay_read_uncorrected;
 
-  // load the output register
+  // Present a beat only once the target has accepted its burst's address. A beat
+  // presented earlier could not have its strobes cleared by an acceptance timeout,
+  // because a presented beat must stay stable until its handshake.
   assign out_free = !t_wvalid || t_wready;
-  assign load = out_free && out_active && !isolated && (filling || (fifo_count != 4'd0));
+  assign load = out_free && out_active && !isolated
+                && (filling || ((fifo_count != 4'd0) && address_accepted[out_entry]));
   assign load_last = (out_beat == out_len);
   assign fifo_pop = load && !filling;
   assign head_error = !filling && fifo_error[fifo_read];

@@ -222,7 +222,7 @@ Firewall
 --------
 
 Every request is checked against the firewall regions of its initiator. Each
-initiator has ``FW_REGIONS`` regions (8 as built). A region covers whole 4 KB
+initiator has ``FW_REGIONS`` regions (4 as built). A region covers whole 4 KB
 pages from its base page to its limit page, both included, where a page number
 is ``addr[39:12]``.
 
@@ -473,7 +473,7 @@ Reset values apply after ``fclk_rst_n``, and ``rclk_rst_n`` changes no register.
    * - 0x0001
      - ``STATUS``
      - RO
-     - 0x0000_0800
+     - 0x0000_0400
      - 1:0 isolated targets, 15:8 ``FW_REGIONS``
    * - 0x0002
      - ``ECC_CORRECTED``

@@ -1,7 +1,7 @@
 // Configuration and status registers
 
 module xbar_config_regs #(
-  parameter int FW_REGIONS = 8
+  parameter int FW_REGIONS = 4
 ) (
   input  logic                             clk,
   input  logic                             rst_n,

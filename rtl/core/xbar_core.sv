@@ -1,7 +1,7 @@
 // One copy of the crossbar logic
 
 module xbar_core #(
-  parameter int FW_REGIONS = 8
+  parameter int FW_REGIONS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,7 +1,7 @@
 // Firewall check for one request channel
 
 module xbar_firewall #(
-  parameter int FW_REGIONS = 8
+  parameter int FW_REGIONS = 4
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,7 +1,7 @@
 // Teslin-XBAR top level
 
 module teslin_xbar #(
-  parameter int FW_REGIONS = 8
+  parameter int FW_REGIONS = 4
 ) (
   // Clocks, resets and test
   input  logic         fclk,

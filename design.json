@@ -83,7 +83,8 @@
       "+test=lockstep",
       "+test=reset_fclk",
       "+test=reset_rclk",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

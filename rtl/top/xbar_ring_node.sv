@@ -109,16 +109,24 @@ module xbar_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (frame_start && request_byte) begin
+    if (!rst_n) begin
+      pass_data <= '0;
+    end else if (frame_start && request_byte) begin
       pass_data <= ring_in_data - 8'd1;
     end else begin
       pass_data <= ring_in_data;
     end
   end
 
-  // Collect a request for this node
+  // Collect a request for this node. Every register here is reset, because the
+  // rclk checker compares the request fields of the two nodes in every cycle.
   always_ff @(posedge clk) begin
-    if (taking) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_write <= 1'b0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else if (taking) begin
       case (in_index)
         3'd1: begin
           command_valid <= ring_in_data == COMMAND_READ || ring_in_data == COMMAND_WRITE;
@@ -140,7 +148,9 @@ module xbar_ring_node (
   assign frame_complete = taking && in_index == 3'd7 && command_valid;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && frame_complete) begin
+    if (!rst_n) begin
+      cfg_write <= 1'b0;
+    end else if (state == IDLE && frame_complete) begin
       cfg_write <= command_write;
     end
   end
@@ -183,7 +193,11 @@ module xbar_ring_node (
 
   // Keep the response, read data or the data written
   always_ff @(posedge clk) begin
-    if (state == REQUEST && cfg_ack) begin
+    if (!rst_n) begin
+      response_error <= 1'b0;
+      response_data <= '0;
+      response_flip <= 1'b0;
+    end else if (state == REQUEST && cfg_ack) begin
       response_error <= cfg_error;
       response_data <= cfg_write ? cfg_wdata : cfg_rdata;
       response_flip <= cfg_ring_inject && !is_shadow;
@@ -213,7 +227,9 @@ module xbar_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (state == SEND) begin
+    if (!rst_n) begin
+      ring_out_data <= '0;
+    end else if (state == SEND) begin
       ring_out_data <= response_byte;
     end else begin
       ring_out_data <= pass_data;

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan added the cases R2-1 to R2-5,
-and the implementation added the cases marked IMP. Each row gives the fix that
+the implementation added the cases marked IMP, and the protocol models found the
+counterexamples MC-1 to MC-5. Each row gives the fix that
 the plan or the interface took, and the test or run that covers it. Runs named
 in the last column are runs of the testbench (Teslin-XBAR testbench, Runs) or
 sign-off checks.
@@ -144,3 +145,37 @@ sign-off checks.
      - While the timed-out request stays presented, later requests to that
        target are answered with SLVERR at once.
      - Run ``timeout``.
+   * - MC-1
+     - cluster0 writes to sram and then to ddr while sram holds ``awready``
+       low. Without a place for ddr's B response, a healthy ddr owes a
+       handshake that the block does not take, and is isolated.
+     - high
+     - The write-response buffer takes every B at once (as DR-1).
+     - Protocol model (``no_*`` run of the buffer); run ``ordering``.
+   * - MC-2
+     - A W beat presented before its address is accepted counts as owed, so a
+       target that accepts late is isolated by the response timer.
+     - medium
+     - A W beat is owed only once its address is accepted, and the W output
+       presents no beat before that.
+     - Protocol model; run ``timeout`` (write acceptance timeout).
+   * - MC-3
+     - ddr stalls ``wready`` on a long cluster0 write, and the W timer gives a
+       healthy sram write SLVERR and zero strobes.
+     - medium
+     - The W timer counts only while the initiator that owes the beats
+       presents none.
+     - Protocol model; run ``timeout`` (stalled initiator).
+   * - MC-4
+     - New beats overtake beats stored in the replay buffer when ``wready``
+       returns.
+     - high
+     - Beats leave in order: FIFO, then replay buffer, then new beats.
+     - Protocol model; run ``wstall``.
+   * - MC-5
+     - A write's address times out, the target accepts it late, hangs and is
+       isolated. The initiator's remaining beats of that write have no owner,
+       and the initiator hangs.
+     - high
+     - Isolation drops the remaining beats of every open write to the target.
+     - Protocol model; run ``timeout``.

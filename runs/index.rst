@@ -1,0 +1,104 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with the
+commit it ran on. Figures from synthesis and placement are the tools' own
+estimates at the slow corner (SS, 0.63 V, 100 C) with the constraints' 5%
+derates and 30 ps setup uncertainty, before any clock tree.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - M1
+     - 62fcf73
+     - protocol models, 15 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Protocol models (doc)
+   * - S1
+     - 715846b
+     - synthesis, ``FW_REGIONS`` 8
+     - -59.7 before repair
+     - -7,289
+     - 
+     - 
+     - 
+     - 112,507
+     - :doc:`s1_first_synthesis`
+   * - S2
+     - a21c634
+     - synthesis, ``FW_REGIONS`` 4
+     - -64.9 before repair
+     - -6,069
+     - 
+     - 
+     - 
+     - 101,403
+     - :doc:`s1_first_synthesis`
+   * - P1
+     - 039ef86
+     - placement, ``FW_REGIONS`` 8
+     - +33.4
+     - 0
+     - +16.7 (ideal clocks)
+     - not routed
+     - 
+     - 128,367
+     - :doc:`p1_placement`
+   * - P2
+     - 423b3c7
+     - placement, ``FW_REGIONS`` 4
+     - +30.1
+     - 0
+     - 
+     - not routed
+     - 
+     - 116,443
+     - :doc:`p1_placement`
+   * - B1
+     - a21c634
+     - sign-off bench, 11 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`b1_bench`
+   * - B2
+     - 715846b
+     - testbench in the simulator, 10 of 11 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`b1_bench`
+   * - B3
+     - 2f22433
+     - testbench in the simulator, 11 of 11 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`b1_bench`
+
+The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
+macros, on a die of 263.1 by 164.4 um.

@@ -47,7 +47,7 @@ define write_stamp
 endef
 
 FORCE:
-.PHONY: all ci synth equiv equiv-synth check-scan check-scan-case check-lockstep-reset check-lockstep-reset-case model bench clean FORCE
+.PHONY: all ci synth equiv equiv-synth check-scan check-scan-case check-lockstep-reset check-lockstep-reset-case check-reset-unknowns check-reset-unknowns-case model bench clean FORCE
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -140,13 +140,28 @@ model:
 
 # A stuck shadow reset must raise fault_lockstep; the second target shows the check failing on a design
 # whose reset comparison is masked
-LOCKSTEP_CHECK = $(call SIM_CMD,lockstep_reset_tb,$(BENCH_RTL) checks/lockstep_reset_tb.sv)
+LOCKSTEP_CHECK = $(call SIM_CMD,lockstep_reset_tb,+incdir+checks $(BENCH_RTL) checks/lockstep_reset_tb.sv)
 
 check-lockstep-reset:
 	@mkdir -p $(CHECK_DIR)
 	@$(LOCKSTEP_CHECK) < /dev/null > $(CHECK_DIR)/lockstep_reset.log 2>&1 || { cat $(CHECK_DIR)/lockstep_reset.log; exit 1; }
 	@grep -q "LOCKSTEP RESET PASS" $(CHECK_DIR)/lockstep_reset.log
 	@grep "lockstep reset check" $(CHECK_DIR)/lockstep_reset.log
+
+# No control output may be unknown after reset, in a four-state simulation from an unknown start; the second
+# target shows the check failing on a design with one unreset valid register
+UNKNOWNS_CHECK = $(call SIM_CMD,reset_unknowns_tb,+incdir+checks $(BENCH_RTL) checks/reset_unknowns_tb.sv)
+
+check-reset-unknowns:
+	@mkdir -p $(CHECK_DIR)
+	@$(UNKNOWNS_CHECK) < /dev/null > $(CHECK_DIR)/reset_unknowns.log 2>&1 || { cat $(CHECK_DIR)/reset_unknowns.log; exit 1; }
+	@grep -q "RESET UNKNOWNS PASS" $(CHECK_DIR)/reset_unknowns.log
+	@grep "reset unknowns check" $(CHECK_DIR)/reset_unknowns.log
+
+check-reset-unknowns-case:
+	@mkdir -p $(CHECK_DIR)
+	@! $(UNKNOWNS_CHECK) +unreset_valid < /dev/null > $(CHECK_DIR)/reset_unknowns_case.log 2>&1
+	@grep "control output was unknown" $(CHECK_DIR)/reset_unknowns_case.log
 
 check-lockstep-reset-case:
 	@mkdir -p $(CHECK_DIR)
@@ -175,7 +190,7 @@ bench:
 	  done; exit $$failed; } < $(BENCH_DIR)/runs.txt
 
 # What CI runs for the flow: synthesis, the stages through global placement, and the proofs on the placed netlist
-ci: synth place equiv check-scan check-lockstep-reset
+ci: synth place equiv check-scan check-lockstep-reset check-reset-unknowns
 
 all: ci
 

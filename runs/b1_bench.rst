@@ -55,5 +55,24 @@ B3 ran every run in the simulator on commit 2f22433, and all eleven passed:
      - 3
      - at most 4
 
-Not covered by B3: the runs were made with ``FW_REGIONS`` at 8. Mutants and
-coverage had not run.
+B3 ran with ``FW_REGIONS`` at 8. The testbench then moved to four regions with
+the RTL.
+
+B4 ran sign-off's function checks on the RTL of commit 423b3c7 with the
+testbench of commit 0d75bd9. The bench passed in Verilator (16 of 16 items, 540
+s with the build; the twelve runs take 6.2 s), with the same figures as B3. The
+mutants missed the bar over all modules by one:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 540 s
+   FAIL  mutants      1 of 2 items passed, 1069 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The five survivors over all modules are the decode of the lockstep injection
+index, the restart of ddr's response timer by R and B handshakes, the ring
+node's wait for a passing frame, a bit of the bridge's read-token count in the
+shadow copy, and the enable of a macro clock gate. Control logic passed with 14
+of 20. The survivors get better tests, and the miss stands in ``tb/pending``
+until then. A random start then showed a false ``fault_ring`` from unreset ring
+node registers, fixed in commit 5a2b890.

@@ -100,5 +100,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - :doc:`b1_bench`
 
+   * - B4
+     - 0d75bd9
+     - sign-off bench and mutants, bench passes, mutants 25 of 30 and 14 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`b1_bench`
+
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

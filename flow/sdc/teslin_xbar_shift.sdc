@@ -36,7 +36,8 @@ set_output_delay {*}$sclk_outside -min 0 [all_outputs]
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 if {![llength $scan_flops]} { error "shift constraints: the netlist has no scan flops yet" }
 # scan_en at 1 makes every scan flop take SI, so nothing that reaches D is captured while shifting. Cutting these
-# paths keeps hold repair in shift off the functional paths between the staggered groups.
+# paths keeps hold repair in shift off the functional paths between the staggered groups. The proof is structural:
+# checks/check_scan_enable.py, run on every placed netlist, shows that every scan flop's SE is driven from scan_en.
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 # The clock gates of this design feed buffer macros only, and scan_en holds its enable low through the case analysis above, so no

@@ -213,6 +213,15 @@ module teslin_xbar_tb;
   longint      probe_fault_edge = -1;
   int          probe_target = -1;
 
+  // Watch on the whole compared vector for FAULT_INJECT flips
+  bit          flip_watch_armed = 0;
+  int          flip_index = 0;
+  logic [815:0] flip_reference;
+  int          flip_cycles = 0;
+  int          flip_wrong_cycles = 0;
+  longint      flip_first_edge = -1;
+  logic [815:0] flip_first_difference;
+
   function automatic request_t target_ar_request(int t);
     request_t r;
     r.id = t_arid[t];
@@ -417,6 +426,38 @@ module teslin_xbar_tb;
     end
   endfunction
 
+  // AXI outputs in the order of the lockstep compared vector
+  function automatic logic [815:0] compared_outputs();
+    logic [815:0] v;
+    for (int i = 0; i < 4; i++)
+      v[90 * i +: 90] = {i_arready[i], i_wready[i], i_awready[i], i_bvalid[i], i_bresp[i], i_bid[i],
+                         i_rvalid[i], i_rlast[i], i_rresp[i], i_rid[i], i_rdata[i]};
+    for (int t = 0; t < 2; t++)
+      v[360 + 228 * t +: 228] = {t_rready[t],
+                                 t_arvalid[t], t_arqos[t], t_arprot[t], t_arcache[t], t_arlock[t], t_arburst[t],
+                                 t_arsize[t], t_arlen[t], t_araddr[t], t_arid[t],
+                                 t_bready[t], t_wvalid[t], t_wlast[t], t_wstrb[t], t_wdata[t],
+                                 t_awvalid[t], t_awqos[t], t_awprot[t], t_awcache[t], t_awlock[t], t_awburst[t],
+                                 t_awsize[t], t_awlen[t], t_awaddr[t], t_awid[t]};
+    return v;
+  endfunction
+
+  function automatic void watch_flip();
+    logic [815:0] difference;
+    if (!flip_watch_armed)
+      return;
+    difference = compared_outputs() ^ flip_reference;
+    if (difference === '0)
+      return;
+    flip_cycles++;
+    if (flip_first_edge < 0) begin
+      flip_first_edge = now;
+      flip_first_difference = difference;
+    end
+    if (difference !== (816'(1) << flip_index))
+      flip_wrong_cycles++;
+  endfunction
+
   function automatic void arm_probe(int target, int bit_index);
     probe_target = target;
     probe_bit = bit_index;
@@ -442,6 +483,7 @@ module teslin_xbar_tb;
     check_handshake_rules();
     check_faults();
     watch_probe();
+    watch_flip();
     for (int i = 0; i < 4; i++)
       initiators[i].sample(i_arready[i], i_awready[i], i_wready[i], i_rvalid[i], i_rid[i], i_rdata[i], i_rresp[i], i_rlast[i],
                            i_bvalid[i], i_bid[i], i_bresp[i]);
@@ -977,6 +1019,7 @@ module teslin_xbar_tb;
     int       data_worst;
     int       latency;
     int       fault_latency;
+    int       port;
     logic [39:0] address;
     read_txn  r;
     write_txn w;
@@ -1060,11 +1103,76 @@ module teslin_xbar_tb;
     $display("FIGURE read_data_latency_cycles %0d", data_worst);
     $display("FIGURE fault_latency_cycles %0d", fault_latency);
 
+    // Flip one pin bit of every port group, valid and ready outputs aside
+    set_phase("single-bit flips across the compared vector");
+    for (int i = 0; i < 4; i++) begin
+      flip_case(90 * i + 4);
+      flip_case(90 * i + 17 + 11 * i);
+      flip_case(90 * i + 63);
+      flip_case(90 * i + 64 + (2 * i + 1) % 8);
+      flip_case(90 * i + 72 + i % 2);
+      flip_case(90 * i + 74);
+      flip_case(90 * i + 76 + (3 * i + 2) % 8);
+      flip_case(90 * i + 84 + (i + 1) % 2);
+    end
+    for (int t = 0; t < 2; t++) begin
+      port = 360 + 228 * t;
+      flip_case(port + 1 + 4 * t);
+      flip_case(port + 14);
+      flip_case(port + 23 + 8 * t);
+      flip_case(port + 49);
+      flip_case(port + 57 - t);
+      flip_case(port + 58 + t);
+      flip_case(port + 63);
+      flip_case(port + 70 + t);
+      flip_case(port + 80);
+      flip_case(port + 108 + 9 * t);
+      flip_case(port + 141 + 5 * t);
+      flip_case(port + 148);
+      flip_case(port + 153 + t);
+      flip_case(port + 165);
+      flip_case(port + 200);
+      flip_case(port + 204 - t);
+      flip_case(port + 213 + 3 * t);
+      flip_case(port + 223);
+    end
+
     set_phase("fclk reset clears the fault");
     fclk_reset();
     cycles(20);
     cfg_check(REG_FAULT_INJECT);
   endtask
+
+  // Inject one flip and check that only that pin bit moves, for one cycle
+  task automatic flip_case(int index);
+    cycles(4);
+    @(negedge axi_clk);
+    flip_reference = compared_outputs();
+    flip_index = index;
+    flip_cycles = 0;
+    flip_wrong_cycles = 0;
+    flip_first_edge = -1;
+    flip_watch_armed = 1;
+    cfg_write(REG_FAULT_INJECT, 32'h8000_0000 | 32'(index));
+    cycles(8);
+    flip_watch_armed = 0;
+    if (flip_cycles != 1 || flip_wrong_cycles != 0) begin
+      if (flip_first_edge < 0)
+        fail($sformatf("FAULT_INJECT of bit %0d changed no output pin", index));
+      else
+        fail($sformatf("FAULT_INJECT of bit %0d: outputs differed in %0d cycles, %0d of them not in that bit alone, first at edge %0d in bits %s",
+                       index, flip_cycles, flip_wrong_cycles, flip_first_edge, bit_list(flip_first_difference)));
+    end
+  endtask
+
+  function automatic string bit_list(logic [815:0] difference);
+    string text;
+    text = "";
+    for (int b = 0; b < 816; b++)
+      if (difference[b] !== 1'b0)
+        text = {text, $sformatf(" %0d", b)};
+    return text;
+  endfunction
 
   // Issue one request, wait for its answer and compare the model's decision
   task automatic probe(int initiator, bit is_write, logic [39:0] address, int beats, int size, logic [1:0] burst,
@@ -1091,6 +1199,7 @@ module teslin_xbar_tb;
     write_txn waiting;
     write_txn hazard;
     read_txn  reads [8];
+    write_txn writes [8];
     longint   delay;
 
     set_phase("configure regions");
@@ -1202,7 +1311,60 @@ module teslin_xbar_tb;
       fail($sformatf("read regulator: eight 4-beat reads at 4 tokens per 16 cycles spread over %0d cycles, expected 96 to 120", delay));
     cfg_write(16'h0012, 32'h0);
     cfg_check(16'h0012);
+
+    // Four attributes per initiator, each told apart by four probes
+    set_phase("every region of every initiator");
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < FW_REGIONS; r++)
+        set_region(i, r, region_page(i, r), region_page(i, r) + 28'h3, region_attribute(i, r));
+    cfg_write(16'h0008, 32'h0);
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < FW_REGIONS; r++)
+        for (int access = 0; access < 4; access++)
+          probe(i, access[0], page_address(region_page(i, r) + 28'(access), 12'h040), 1, 3, BURST_INCR, access[1],
+                region_allows(region_attribute(i, r), access[0], access[1]), $sformatf("region %0d of %s", r, initiator_name(i)));
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < FW_REGIONS; r++)
+        cfg_check(region_register(i, r, 2));
+
+    // Capacity above the refill, so a partly refilled bucket shows
+    set_phase("regulators of every initiator");
+    for (int i = 0; i < 4; i++) begin
+      open_window(i);
+      cfg_write(16'h0010 + 16'(i), {8'd15, 8'd2, 16'd8});
+      cfg_write(16'h0014 + 16'(i), {8'd15, 8'd2, 16'd8});
+      foreach (reads[n]) begin
+        reads[n] = read_burst(i, 8'(n), target_base(i % 2) + 40'h20_0000 + 40'h1000 * i + 40'(n * 64), 4);
+        writes[n] = write_burst(i, 8'(n), target_base(1 - i % 2) + 40'h21_0000 + 40'h1000 * i + 40'(n * 64), 4);
+      end
+      wait_drained("regulators", 2000);
+      check_spread($sformatf("%s reads", initiator_name(i)), reads[7].present_edge - reads[0].present_edge);
+      check_spread($sformatf("%s writes", initiator_name(i)), writes[7].present_edge - writes[0].present_edge);
+      cfg_write(16'h0010 + 16'(i), 32'h0);
+      cfg_write(16'h0014 + 16'(i), 32'h0);
+    end
   endtask
+
+  // Bursts 2 to 7 get 2 tokens every other interval of 16 cycles
+  task automatic check_spread(string what, longint delay);
+    $display("tb: eight regulated %s spread over %0d cycles", what, delay);
+    if (delay < 5 * 32 - 4 || delay > 5 * 32 + 16 + 8)
+      fail($sformatf("regulator: eight 4-beat %s with capacity 8 and 2 tokens per 16 cycles spread over %0d cycles, expected 156 to 184",
+                     what, delay));
+  endtask
+
+  function automatic logic [27:0] region_page(int initiator, int region);
+    return 28'h900 + 28'(16 * (FW_REGIONS * initiator + region));
+  endfunction
+
+  function automatic logic [3:0] region_attribute(int initiator, int region);
+    logic [3:0] kinds [4] = '{4'h3, 4'h5, 4'hF, 4'h7};
+    return kinds[(initiator + region) % 4];
+  endfunction
+
+  function automatic bit region_allows(logic [3:0] attribute, bit is_write, bit privileged);
+    return attribute[0] && (is_write ? attribute[2] : attribute[1]) && (privileged || !attribute[3]);
+  endfunction
 
   // 4. Ordering
   task automatic run_ordering();
@@ -1395,6 +1557,76 @@ module teslin_xbar_tb;
     if (model.isolated[0])
       fail("a stalled initiator had ddr isolated");
     cfg_write(16'h0008, 32'h0);
+
+    // B and R handshakes keep restarting the response timer of a busy target
+    set_phase("response timer restarted by B and R");
+    cfg_write(16'h0008, {16'd80, 16'd0});
+    cfg_write(16'h0009, {16'd80, 16'd0});
+    for (int t = 0; t < 2; t++) begin
+      set_target_timing(110, 110, 50);
+      w[5] = write_burst(2, 8'h31, target_base(t) + 40'h54_0000, 4);
+      r[5] = read_burst(3, 8'h32, target_base(t) + 40'h54_1000, 4);
+      wait_drained("B then R", 1000);
+      set_target_timing(60, 60, 4);
+      r[4] = read_burst(0, 8'h33, target_base(t) + 40'h54_2000, 4);
+      cycles(45);
+      r[5] = read_burst(0, 8'h34, target_base(t) + 40'h54_3000, 4);
+      cycles(45);
+      r[3] = read_burst(1, 8'h35, target_base(t) + 40'h54_4000, 4);
+      wait_drained("R after R", 1000);
+    end
+    if (model.isolated[0] || model.isolated[1])
+      fail("a target that kept answering within the response limit was isolated");
+    set_target_timing(40, 10, 4);
+
+    // Late responses of a timed-out read among older outstanding reads
+    set_phase("late response among outstanding reads");
+    cfg_write(16'h0008, {16'd0, 16'd64});
+    cfg_write(16'h0009, {16'd0, 16'd64});
+    for (int t = 0; t < 2; t++) begin
+      targets[t].reorder = 1;
+      for (int older = 1; older <= 3; older++) begin
+        targets[t].read_latency = 400;
+        mark = targets[t].ar_count;
+        for (int n = 0; n < older; n++)
+          r[n] = read_burst(n, 8'(8'h40 + n), target_base(t) + 40'h55_0000 + 40'h1000 * n, 2 + n);
+        waited = 0;
+        while (targets[t].ar_count < mark + older && waited < 100) begin
+          cycles(1);
+          waited++;
+        end
+        targets[t].ar_stall = 1;
+        r[3] = read_burst(3, 8'(8'h50 + older), target_base(t) + 40'h55_3000, 4);
+        wait_read(r[3], 400);
+        if (!r[3].slverr_all)
+          fail($sformatf("%s read acceptance timeout behind %0d outstanding reads: the bench never saw the limit reached", target_name(t), older));
+        targets[t].read_latency = 5;
+        targets[t].ar_stall = 0;
+        wait_drained("late response among outstanding reads", 1500);
+      end
+
+      // Newer reads answered ahead of the late one
+      targets[t].ar_stall = 1;
+      r[3] = read_burst(3, 8'h5F, target_base(t) + 40'h55_4000, 4);
+      wait_read(r[3], 400);
+      targets[t].read_latency = 300;
+      mark = targets[t].ar_count;
+      targets[t].ar_stall = 0;
+      waited = 0;
+      while (targets[t].ar_count == mark && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      targets[t].read_latency = 10;
+      for (int n = 0; n < 3; n++)
+        r[n] = read_burst(n, 8'(8'h48 + n), target_base(t) + 40'h55_5000 + 40'h1000 * n, 2 + n);
+      wait_read(r[2], 400);
+      wait_drained("reads answered ahead of a late response", 1500);
+      targets[t].reorder = 0;
+    end
+    set_target_timing(40, 10, 4);
+    cfg_write(16'h0008, 32'h0);
+    cfg_write(16'h0009, 32'h0);
 
     set_phase("response timeout and isolation");
     cfg_write(16'h0009, {16'd200, 16'd0});

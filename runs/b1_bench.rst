@@ -76,3 +76,24 @@ shadow copy, and the enable of a macro clock gate. Control logic passed with 14
 of 20. The survivors get better tests, and the miss stands in ``tb/pending``
 until then. A random start then showed a false ``fault_ring`` from unreset ring
 node registers, fixed in commit 5a2b890.
+
+C1 ran the CI script (bash .ci/run) from a clean clone of commit 59f2046
+with an empty home folder. All seven steps passed: the flow through placement
+with the equivalence check (273 s), the four own checks' failing cases, the
+early sign-off (1,777 s on a loaded machine) and the function sign-off (2,073 s,
+bench passed, mutants open as listed). The whole run took about 35 minutes,
+over the 20-minute aim, mostly in the early sign-off and the mutants.
+
+B5 ran sign-off's bench and mutants with the testbench of commit 6cea660, whose new
+phases answer the survivors of B4:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 1288 s
+   PASS  mutants      2 of 2 items passed, 2763 s
+
+It caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The
+four survivors are two in the ring node that need a frame to pass while the node
+answers (the ring master never sends one), a long-read test that differs only
+for FIXED or WRAP reads over 128 beats (illegal in AXI4), and a macro clock
+gate's enable, which changes only power.

@@ -111,5 +111,26 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - :doc:`b1_bench`
 
+   * - C1
+     - 59f2046
+     - CI (.ci/run) from a clean clone, 7 passed, 0 failed, 35 minutes
+     - +30.1
+     - 0
+     - 
+     - not routed
+     - 
+     - 116,443
+     - :doc:
+   * - B5
+     - 6cea660
+     - sign-off bench and mutants, mutants 28 of 30 and 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:
+
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -35,6 +35,7 @@ floorplan; clock trees, routing, GDS and the whole sign-off run are not done yet
 | Request latency | at most 4 cycles | 4 | B3 latency | 2f22433 |
 | Read data latency | at most 6 cycles | 4 | B3 latency | 2f22433 |
 | Fault latency | at most 4 cycles | 3 | B3 latency | 2f22433 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30, 18 of 20 | B5 | 6cea660 |
 | Placed cells | about 50,000 (estimate) | 116,443 | P2 | 423b3c7 |
 | Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers | P2 | 423b3c7 |
 | Utilization at placement | 53% | 53.47% at the start of placement | P2 | 423b3c7 |

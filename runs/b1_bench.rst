@@ -73,11 +73,11 @@ The five survivors over all modules are the decode of the lockstep injection
 index, the restart of ddr's response timer by R and B handshakes, the ring
 node's wait for a passing frame, a bit of the bridge's read-token count in the
 shadow copy, and the enable of a macro clock gate. Control logic passed with 14
-of 20. The survivors get better tests, and the miss stands in ``tb/pending``
+of 20. The survivors get better tests, and the miss stood in the open items
 until then. A random start then showed a false ``fault_ring`` from unreset ring
 node registers, fixed in commit 5a2b890.
 
-C1 ran the CI script (bash .ci/run) from a clean clone of commit 59f2046
+C1 ran the CI script (``bash .ci/run``) from a clean clone of commit 59f2046
 with an empty home folder. All seven steps passed: the flow through placement
 with the equivalence check (273 s), the four own checks' failing cases, the
 early sign-off (1,777 s on a loaded machine) and the function sign-off (2,073 s,

@@ -120,7 +120,7 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - not routed
      - 
      - 116,443
-     - :doc:
+     - :doc:`b1_bench`
    * - B5
      - 6cea660
      - sign-off bench and mutants, mutants 28 of 30 and 18 of 20
@@ -130,7 +130,7 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 
      - 
-     - :doc:
+     - :doc:`b1_bench`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

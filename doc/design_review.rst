@@ -130,7 +130,8 @@ sign-off checks.
      - high
      - The reset state of each copy is compared in every cycle and never
        masked.
-     - A forced shadow reset in the project's lockstep reset check.
+     - The project's lockstep reset check (``make check-lockstep-reset``),
+       which holds the shadow's reset low and expects ``fault_lockstep``.
    * - IMP-1
      - Both targets return a read beat for one initiator in the same cycle, and
        its reorder buffer has one write port.

@@ -224,6 +224,30 @@ by 42 um). At 53% utilization the core is then about 14,850 / 0.53 = 28,000 um2,
 which at 1.6:1 is about 212 by 132 um. The final figures come from the
 synthesized netlist and are given in the results table of the README.
 
+The first synthesis gave 112,507 cells at eight firewall regions and 101,403 at
+four, about twice the plan's estimate. ``FW_REGIONS`` is therefore 4, the value
+that the specification allows nearest the planned size. At four regions the cell
+area at synthesis is 19,672 um2 with the macros, and the floorplan script sizes
+the core from it at 53%.
+
+.. list-table:: Sizes as built (run P2)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``FW_REGIONS``
+     - 4
+   * - Cells at synthesis
+     - 101,403, of which 25,522 flip-flops
+   * - Placed cells
+     - 116,443
+   * - Die
+     - 263.1 by 164.4 um
+   * - Core
+     - 256.2 by 160.1 um
+   * - Utilization as placement starts
+     - 53.5%
+
 Bands
 ~~~~~
 

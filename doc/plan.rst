@@ -270,7 +270,10 @@ Bands
      - about 38 um
      - the whole shadow copy, in the same column order
 
-Each band is sized from its contents at 53%. A region keeps each copy's cells in
+Each band is sized from its contents at 53%. At four firewall regions the
+floorplan script gives a port band of 22.95 um, a main band of 40.50 um, a macro
+band of 44.55 um and a shadow band of 52.11 um (run P2), deeper than the first
+estimate because the copies are about twice the planned size. A region keeps each copy's cells in
 its bands, while other cells may share them. The main copy sits near the pins,
 where the port budgets apply, and next to the macros, whose read path has about
 700 ps left after the 240 ps access. The shadow has only register-to-register

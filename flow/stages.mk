@@ -73,3 +73,41 @@ $(BUILD)/place/reports/power_estimate.rpt: $(PLACE_DB) $(FLOW_SCRIPTS)/ir_estima
 
 clean::
 	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place
+
+# Clock tree and global routing
+CTS_DB := $(BUILD)/cts/$(TOP).def
+GROUTE_DB := $(BUILD)/groute/$(TOP).def
+
+.PHONY: cts groute clock-skew clock-skew-case congestion-picture
+
+cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+
+$(eval $(call stage,cts,$(FLOW_SCRIPTS)/cts.tcl,$(PLACE_DB) $(SYNTH_DIR)/$(TOP)_func.sdc $(FLOW_SCRIPTS)/cts.tcl))
+$(eval $(call stage,groute,$(FLOW_SCRIPTS)/global_route.tcl,$(CTS_DB) $(SYNTH_DIR)/$(TOP)_func.sdc \
+    $(FLOW_SCRIPTS)/global_route.tcl))
+
+# fclk skew of the tree at each corner, one corner a session
+SKEW_STAGE ?= cts
+CLOCK_SKEW = $(STAGE_ENV) SKEW_STAGE='$(SKEW_STAGE)' $(PNR_RUN) checks/clock_skew.tcl
+
+clock-skew: $(BUILD)/$(SKEW_STAGE)/$(TOP).def checks/clock_skew.tcl
+	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	SKEW_CORNER=slow $(CLOCK_SKEW) 2>&1 | tee $(BUILD)/$(SKEW_STAGE)/clock_skew_slow.log
+	SKEW_CORNER=fast $(CLOCK_SKEW) 2>&1 | tee $(BUILD)/$(SKEW_STAGE)/clock_skew_fast.log
+
+# Shows the skew check failing on the tree with one register moved behind eight extra buffers
+clock-skew-case: $(CTS_DB) checks/clock_skew.tcl tests/cases/clock_skew_late_leaf.tcl
+	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	! SKEW_STAGE=cts SKEW_CORNER=slow SKEW_EDIT='$(abspath tests/cases/clock_skew_late_leaf.tcl)' \
+	  $(STAGE_ENV) $(PNR_RUN) checks/clock_skew.tcl 2>&1 | tee $(BUILD)/cts/clock_skew_case.log
+
+# Congestion map of the globally routed layout
+congestion-picture: $(BUILD)/groute/congestion.png
+
+$(BUILD)/groute/congestion.png: $(GROUTE_DB) $(FLOW_SCRIPTS)/congestion_image.tcl
+	BUILD_DIR='$(abspath $(BUILD))' PLATFORM_DIR='$(PLATFORM_DIR)' QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/congestion_image.tcl 2>&1 | tee $(BUILD)/groute/congestion_image.log
+
+clean::
+	rm -rf $(BUILD)/cts $(BUILD)/groute

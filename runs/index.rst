@@ -132,5 +132,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - :doc:`b1_bench`
 
+   * - G1
+     - 30de814
+     - global route on P2, no detailed route
+     - +17.5
+     - 0
+     - +6.6 at FF
+     - 341 tracks
+     - 
+     - 121,930
+     - :doc:`g1_clock_tree`
+
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

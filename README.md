@@ -15,19 +15,21 @@ region at the top under the AXI pins, the twelve macros in the middle band, the
 shadow copy's region below, and the M7 straps of the power grid. It is made by
 `make picture`.
 
-**The design is not signed off.** It is synthesized, scanned and placed on its
-floorplan; clock trees, routing, GDS and the whole sign-off run are not done yet.
+**The design is not signed off.** It is synthesized, scanned, placed on its
+floorplan, and taken through the clock tree and global routing; detailed
+routing, GDS and the whole sign-off run are not done yet, and global routing
+still overflows in the sram column.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
 | Setup at SS, func, after placement | WNS at least -50 ps at placement, 0 at sign-off | +30.1 ps, TNS 0 (placement estimate, ideal clocks) | P2 | 423b3c7 |
-| Setup and hold in all modes at SS and FF | slack 0 | not measured: no clock tree or routing yet | | |
-| fclk skew, func | 80 ps | not measured: no clock tree yet | | |
+| Setup and hold in all modes at SS and FF | slack 0 | func at global route: setup +17.5 ps at SS, hold +6.6 ps at FF (wire estimates); test modes not timed | G1 | 30de814 |
+| fclk skew, func | 80 ps | 33.9 ps at SS, 25.8 ps at FF at global route (wire estimates) | G1 | 30de814 |
 | Shift group offsets at SS and FF | 400 ps to 1 ns | not measured: no stagger built yet | | |
 | SLVT share of cells | at most 28% | 4.6% of placed cells | P2 | 423b3c7 |
-| Hold buffers | under 8% of cell area | not measured: no hold repair yet | | |
+| Hold buffers | under 8% of cell area | 1.81% at global route | G1 | 30de814 |
 | Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | not measured by sign-off; own estimate 2.05% VDD, 2.25% VSS at FW_REGIONS 8 | P1 | 039ef86 |
 | Static IR drop, shift workload | same limit | not measured | | |
 | Read beats per cycle | 2.0 | 2.00 | B3 workload | 2f22433 |

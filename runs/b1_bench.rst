@@ -97,3 +97,8 @@ four survivors are two in the ring node that need a frame to pass while the node
 answers (the ring master never sends one), a long-read test that differs only
 for FIXED or WRAP reads over 128 beats (illegal in AXI4), and a macro clock
 gate's enable, which changes only power.
+
+C2 ran the CI script again from a clean clone of commit b1c0524. All seven steps
+passed in about 27 minutes: the flow with the equivalence check (175 s), the
+own checks' failing cases, the early sign-off (1,428 s) and the function
+sign-off (1,629 s), whose bench and mutants both passed.

@@ -143,5 +143,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 121,930
      - :doc:`g1_clock_tree`
 
+   * - C2
+     - b1c0524
+     - CI from a clean clone, 7 passed, 0 failed, 27 minutes, mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`b1_bench`
+
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

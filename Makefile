@@ -204,7 +204,7 @@ bench:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CHECKS := floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
                   check-slvt-share check-hold-share check-ir-shift
-SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=shift_hold OFFSET_STAGE=shift_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
+SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=capture_hold OFFSET_STAGE=capture_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
 
 .PHONY: signoff signoff-checks
 

@@ -144,6 +144,15 @@ shift-hold: $(SHIFT_HOLD_DB)
 
 $(eval $(call stage,shift_hold,$(FLOW_SCRIPTS)/shift_hold.tcl,$(ROUTE_DB) $(SDC_SHIFT) $(FLOW_SCRIPTS)/shift_hold.tcl))
 
+# Hold repair in the capture mode on the shift-repaired layout, as a second ECO stage
+CAPTURE_HOLD_DB := $(BUILD)/capture_hold/$(TOP).def
+
+.PHONY: capture-hold
+capture-hold: $(CAPTURE_HOLD_DB)
+
+$(eval $(call stage,capture_hold,$(FLOW_SCRIPTS)/capture_hold.tcl,$(SHIFT_HOLD_DB) $(SDC_CAPTURE) \
+    $(FLOW_SCRIPTS)/capture_hold.tcl))
+
 # The final layout: the routed DEF, its netlist and parasitics, and the GDS streamed with the kit's cell layouts. The
 # buffer macros have no layout in the kit and stay as their LEF views.
 FINAL_DIR := $(BUILD)/final
@@ -164,9 +173,9 @@ $(FINAL_DIR)/layout.png: $(FINAL_DEF) $(FLOW_SCRIPTS)/image.tcl
 	BUILD_DIR='$(abspath $(BUILD))' PLATFORM_DIR='$(PLATFORM_DIR)' IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/image.tcl 2>&1 | tee $(FINAL_DIR)/image.log
 
-$(FINAL_DEF): $(SHIFT_HOLD_DB)
+$(FINAL_DEF): $(CAPTURE_HOLD_DB)
 	@mkdir -p $(@D)
-	cp $(BUILD)/shift_hold/$(TOP).v $(BUILD)/shift_hold/$(TOP).spef $(@D)/
+	cp $(BUILD)/capture_hold/$(TOP).v $(BUILD)/capture_hold/$(TOP).spef $(@D)/
 	cp $< $@
 
 $(FINAL_GDS): $(FINAL_DEF) $(FLOW_SCRIPTS)/stream_gds.py
@@ -176,4 +185,4 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_SCRIPTS)/stream_gds.py
 	mv $@.new $@
 
 clean::
-	rm -rf $(BUILD)/route $(BUILD)/shift_hold $(FINAL_DIR)
+	rm -rf $(BUILD)/route $(BUILD)/shift_hold $(BUILD)/capture_hold $(FINAL_DIR)

@@ -76,6 +76,18 @@ set max_skew 40
 clock_tree_synthesis -max_skew $max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Buffer fclk and rclk at their ports, ahead of the clock multiplexers
+# The port placement buffers no clock, and sign-off wants a buffer at each port that switches (run F2). Each buffer
+# stands ahead of the multiplexer, so it delays its whole tree alike, and the balancing of rclk below counts it.
+foreach port {fclk rclk} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port_buffer \
+        -net_name ${port}_buffered
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} { fail_check "$port still reaches [llength $loads] cells after its buffer" }
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+}
+
 # Collects the nets below a root that drive register clock pins, through the buffers and inverters of the tree
 proc leaf_nets {root} {
     set leaves {}

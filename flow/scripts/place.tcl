@@ -46,8 +46,38 @@ proc join_regions {} {
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density
 
-# Buffer the ports
+# Buffer the ports, and keep the port buffers out of the repairs
+# A repair once removed the input buffer of cluster0_awvalid (run F2), which left the port meeting logic directly. The
+# scan ports are left out: the stitching below puts buffers of its own on them.
+set before_buffering [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before_buffering [$inst getName] 1 }
 buffer_ports
+# The port placement passed cluster0_awvalid by, with four loads on the port (run F2 and after): buffer any such input
+# here. The clocks get theirs ahead of their multiplexers once the trees stand.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {fclk rclk sclk} || [string match scan_* [$bterm getName]]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name [$bterm getName]_port_buffer \
+        -net_name [$bterm getName]_buffered
+    puts "Port [$bterm getName] buffered after the port placement"
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match scan_* [$bterm getName]]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $before_buffering [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "Port buffers kept out of the repairs: $port_buffers"
 
 # Repair design rules and timing
 estimate_parasitics -placement

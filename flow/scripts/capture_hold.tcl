@@ -29,9 +29,11 @@ set_dont_use $dont_use
 # In capture, sclk reaches the registers of the fclk and the rclk trees alike, so the paths between them are timed as
 # paths of one clock, which neither the functional repair (where they cross between clocks) nor the shift repair
 # (where scan_en selects the scan inputs) pads. Sign-off read 28 to 37 hold misses there, up to 24 ps at FF (run F2).
-# The wires are extracted before the constraints are read: the port budgets count from the register nearest the mean
-# clock arrival, chosen as the SDC is read. Chosen on estimated wires, that register lay 51 ps after the extracted
-# mean at FF, and 179 port paths read as missing hold by up to 56 ps that sign-off had passed.
+# The wires are extracted before the constraints are read, since the port budgets count from the register nearest the
+# mean clock arrival, chosen as the SDC is read. Even so this session reads 179 port paths as missing hold by up to
+# 56 ps at FF, where timing of the same layout on its written parasitics, one corner at a time as sign-off does, reads
+# them as met: the session's own extraction gives the clock about 60 ps less latency (133 against 194 ps at the
+# reference register). The repair below pads them all the same; that costs buffers, not slack that sign-off reads.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 set ::clock_tree_built 1
 read_sdc $capture_sdc

@@ -203,15 +203,17 @@ bench:
 # that it doesn't measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CHECKS := floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
-                  check-slvt-share check-hold-share check-ir-shift
+                  check-slvt-share check-hold-share check-ir-shift check-drc-whole
 SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=capture_hold OFFSET_STAGE=capture_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
+# Cores for the sign-off run: its DRC windows, timing corners and netlist simulations run side by side
+SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff signoff-checks
 
 signoff: final
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 2>&1 | tee $(BUILD)/signoff_run.log || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_run.log || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT_ARGS) 2>&1 | tee $(BUILD)/signoff_$$check.log || failed="$$failed $$check"; \

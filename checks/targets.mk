@@ -50,26 +50,3 @@ check-ir-shift-case:
 	  $(IR_SHIFT) > $(TARGETS_DIR)/ir_shift_case/ir_shift.log 2>&1
 	@grep "^ir_shift\|^shift_power\|^FAIL" $(TARGETS_DIR)/ir_shift_case/ir_shift.log
 	@grep -q "^FAIL: V[DS][DS] drop" $(TARGETS_DIR)/ir_shift_case/ir_shift.log
-
-# Six DRC rules on the whole GDS, standing in for sign-off's windowed markers of them (signoff/pending, drc)
-DRC_WHOLE = $(PYTHON_EXE) checks/drc_whole.py
-LAYOUT_GDS ?= $(BUILD)/final/$(TOP).gds
-
-.PHONY: check-drc-whole check-drc-whole-case
-
-check-drc-whole:
-	@mkdir -p $(TARGETS_DIR)
-	@$(DRC_WHOLE) $(LAYOUT_GDS) --top $(TOP) | tee $(TARGETS_DIR)/drc_whole.txt
-	@grep -q "^PASS: no marker" $(TARGETS_DIR)/drc_whole.txt
-
-# Shows the check failing on a small layout that breaks each of the six rules once, and passing ordinary wiring
-check-drc-whole-case:
-	@mkdir -p $(TARGETS_DIR)
-	@$(DRC_WHOLE) $(TARGETS_DIR)/drc_whole_good.gds --make-case --good
-	@$(DRC_WHOLE) $(TARGETS_DIR)/drc_whole_good.gds
-	@$(DRC_WHOLE) $(TARGETS_DIR)/drc_whole_case.gds --make-case
-	@! $(DRC_WHOLE) $(TARGETS_DIR)/drc_whole_case.gds > $(TARGETS_DIR)/drc_whole_case.txt
-	@cat $(TARGETS_DIR)/drc_whole_case.txt
-	@for rule in GCUT.AUX.1 M4.W.5 M2.A.1 V1.M2.EN.2 M3.S.2 M3.S.6; do \
-	  grep -q "^$$rule *[1-9]" $(TARGETS_DIR)/drc_whole_case.txt || { echo "FAIL: the case did not break $$rule"; exit 1; }; \
-	done

@@ -165,6 +165,18 @@ PYTHON_EXE ?= python3
 
 final: $(FINAL_GDS)
 
+# Static drop of the final layout for ranking grid changes, one net a session; DROP_POWER names a table of instance
+# powers (a sign-off run's power/instances.tsv), without which only the macros draw current
+DROP_POWER ?=
+.PHONY: ir-macro-drop
+ir-macro-drop: $(FINAL_DEF) $(FLOW_SCRIPTS)/ir_macro_drop.tcl
+	@mkdir -p $(FINAL_DIR)/drop
+	for net in VDD VSS; do \
+	  DROP_DEF='$(abspath $(FINAL_DEF))' DROP_NET=$$net DROP_OUT='$(abspath $(FINAL_DIR))/drop/'$$net.voltage.csv \
+	  DROP_POWER='$(DROP_POWER)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/ir_macro_drop.tcl 2>&1 | tee $(FINAL_DIR)/drop/$$net.log \
+	  | grep "Instances loaded\|Worstcase IR drop\|Percentage drop"; done
+
 # Picture of the routed layout, and a 600-pixel copy
 .PHONY: picture-final
 picture-final: $(FINAL_DIR)/layout.png

@@ -228,6 +228,24 @@ It takes each register's arrival midway between early and late, because the line
 is common to all groups up to its tap, and then takes 5% of the step between the
 groups' means off the least offset and adds it to the most.
 
+Port buffers and hold in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every switching port has a buffer of its own, kept out of the repairs. ``fclk``
+and ``rclk`` get theirs once the trees stand, ahead of their clock multiplexers,
+so each delays its whole tree alike and the ``rclk`` balancing counts it; ``sclk``
+does not pass them.
+
+The functional repairs time ``fclk`` and ``rclk`` apart, so the paths between
+their registers are crossings there, and they time the scan inputs only where
+``scan_en`` is left free. Two ECO stages on the routed layout pad what the test
+modes add. ``shift_hold`` times the shift mode, where each group takes ``sclk``
+through its tap, and pads the chains and the scan ports. ``capture_hold`` then
+times the capture mode, where ``sclk`` clocks the registers of both trees alike,
+and pads the paths between them, chiefly the ring node's frame and the
+configuration response, and the scan links between the trees in group 0. The
+final layout is that of ``capture_hold``.
+
 Floorplan and power
 -------------------
 
@@ -327,7 +345,13 @@ is held to the same limit.
 
 Each macro has its own grid from its M4 supply bars to M9: M5 and M7 straps every
 1.08 um in alternating nets, M6 pairs every 2.16 um and M8 straps every 5 um, with
-the core's M8 and M9 straps every 10 um above. The edge that holds a macro's
+the core's M8 and M9 straps every 10 um above, 1.6 um wide. Run F3 read the
+static drop at the workload's power at 3.6% on VDD and 4.1% on VSS, all of it at
+the macros, and with M9's resistance set to nothing the same analysis read under
+0.3%: M9 carries the drop from the bumps to the macros. Straps 1.5 um wide every
+5 um for each net (1.0 um apart, as wide metal needs) brought it to 1.3% and 1.1%
+in run F4, but that layout missed timing elsewhere, and the grid stays as in F3
+until it closes (record of run F3, section F4). The edge that holds a macro's
 signal pins lies midway between two M5 straps and two M7 straps, since the router
 must take its 64 to 70 pins up from M4 there. The macros on the right of each pair
 stand 24 nm off the 0.432 um placement grid, so that their pins fall between M5

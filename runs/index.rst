@@ -231,5 +231,38 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 121,829
      - :doc:`f1_first_signoff`
 
+   * - C5
+     - a62945e
+     - CI from a clean clone, 12 passed, 0 failed, about 40 minutes beside sign-off run F3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - F3
+     - 21d7e89
+     - whole sign-off, every check finished; port buffers and the capture hold stage
+     - +44.5 (func SS)
+     - 0
+     - +12.1 (capture FF)
+     - 
+     - DRC passed, 0 router markers
+     - 122,470
+     - :doc:`f3_signoff`
+
+   * - F4
+     - a4f70e6
+     - sign-off of the layout, netlist and timing checks on the denser M8 and M9 grid; drop met, timing missed, reverted
+     - -21.9 (func SS)
+     - -52.7
+     - +8.2 (capture FF)
+     - 
+     - DRC passed, 0 router markers
+     - 123,176
+     - :doc:`f3_signoff`
+
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

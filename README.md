@@ -8,48 +8,53 @@ responses, timeouts with target isolation, and SEC-DED protected reorder and
 replay buffers in twelve SRAM macros. All logic but the macros and their codecs
 is built twice, and two checkers compare the copies in every cycle.
 
-![Routed layout of run F2, M1 to M7](doc/images/layout_routed.png)
+![Routed layout of run F3, M1 to M7](doc/images/layout_routed.png)
 
-The picture shows the routed layout of run F2 (layout of commit 6eaf639), drawn
-by `make picture-final` with the M8 and M9 bump straps hidden: the main copy
-under the AXI pins at the top, the macro band with its twelve macros across the
-middle, and the shadow copy at the bottom.
+The picture shows the routed layout of run F3 (layout of commit 21d7e89, the same
+as main's flow), drawn by `make picture-final` with the M8 and M9 bump straps
+hidden: the main copy under the AXI pins at the top, the macro band with its
+twelve macros across the middle, and the shadow copy at the bottom.
 
 **The design is not signed off.** It has been taken from RTL through scan,
-clock trees, routing and GDS, and a whole sign-off run (F2) has been made on the
-routed, scanned layout in all three modes. What that run failed is listed in
-`signoff/pending` and in the run record F1 and F2. The RTL is frozen at commit
-5a2b890 (declared at 5ab1607): from here on an RTL change needs a reason from a
-report, a review finding or a failing test.
+clock trees, routing, two hold ECO stages and GDS, and a whole sign-off run (F3,
+commit 21d7e89) has been made on the routed, scanned layout in all three modes
+at SS, TT and FF. Every check ran, and the one that missed is the static drop at
+the macros. A denser M8 and M9 grid met it in run F4, but that layout missed
+timing, slew and a port buffer elsewhere, so the flow keeps F3's grid for now.
+What stays open is listed in `signoff/pending` and in the run records. The RTL
+is frozen at commit 5a2b890 (declared at 5ab1607): from here on an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup and hold, func, SS and FF | slack 0, extracted, 5% OCV | setup +36 ps at SS, +201 ps at FF; hold +16 ps at SS, +8 ps at FF | F2 | 5ab1607 |
-| Setup and hold, shift and capture, SS and FF | slack 0 | shift: setup +5.8 ns, hold +34 ps at SS, +11 ps at FF; capture: setup met; hold -12 ps at SS, -17 ps at TT, -24 ps at FF on up to 37 ring-to-configuration endpoints (pending) | F2 | 5ab1607 |
-| fclk skew, func (own script) | 80 ps | 51.8 ps at SS, 22.9 ps at FF, extracted | F2 | 5ab1607 |
-| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 701 to 892 ps at SS, 420 to 533 ps at FF, extracted | F2 | 5ab1607 |
-| SLVT share of cells (own script) | at most 28% | 6.71% (8,178 of 121,829) | F2 | 5ab1607 |
-| Hold buffers (own script) | under 8% of cell area | 2.26% (5,071 buffers) | F2 | 5ab1607 |
-| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | not measured: sign-off's power run stopped on the scan port buffers' names (pending; fixed in 718bf1e, not yet re-run) | F2 | 5ab1607 |
-| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.36% VDD, 0.32% VSS at 1.25 times 13.3 mW | F2 | 5ab1607 |
-| Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist | F2 | 5ab1607 |
-| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist | F2 | 5ab1607 |
-| No control output unknown after reset (own script) | none | none in 400 cycles | F2 | 5ab1607 |
-| Read beats per cycle | 2.0 | 2.00 | C3 (CI) | 346f203 |
-| Write beats per cycle | 2.0 | 2.00 | C3 (CI) | 346f203 |
-| Request latency | at most 4 cycles | 4 | C3 (CI) | 346f203 |
-| Read data latency | at most 6 cycles | 4 | C3 (CI) | 346f203 |
-| Fault latency | at most 4 cycles | 3 | C3 (CI) | 346f203 |
-| Coverage of the RTL | 90% of lines and of branches | 100% of lines, 99.5% of branches | V1 | 5ab1607 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 | V1 | 5ab1607 |
-| Placed cells | about 50,000 (estimate) | 116,011 placed, 121,829 after routing (pending) | F2 | 5ab1607 |
-| Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers, four x-groups | F2 | 5ab1607 |
-| Utilization at placement | 53% | 53.53% as placement starts | F2 | 5ab1607 |
-| Equivalence, routed netlist to RTL | proved | proved, with scan_en held at 0 | F2 | 5ab1607 |
-| Routing | no router marker, signals on M1 to M7 | 0 router markers (R3, check_drc); sign-off's routing check not finished in F2 | F2 | 5ab1607 |
-| DRC and LVS | no class beyond a stock block's | LVS passed (metal traced to every pin; macros as black boxes); DRC not finished in F2 | F2 | 5ab1607 |
+| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | setup +45 ps at SS, +158 ps at TT, +206 ps at FF; hold +17 ps at SS, +19 ps at TT, +13 ps at FF | F3 | 21d7e89 |
+| Setup and hold, shift and capture, SS, TT and FF | slack 0 | shift: setup +6.46 ns, hold +34 ps at SS, +13 ps at FF; capture: setup +6.86 ns, hold +12 ps at SS, +12 ps at FF | F3 | 21d7e89 |
+| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros (pending); attempt 1 with M8 and M9 at half the pitch: 1.32% and 1.12% at 86.4 mW, reverted for its timing misses | F3, F4 | 21d7e89, a4f70e6 |
+| fclk skew, func (own script) | 80 ps | 34.1 ps at SS, 15.6 ps at FF, extracted | F3 | 21d7e89 |
+| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 786 to 993 ps at SS, 464 to 576 ps at FF, extracted | F3 | 21d7e89 |
+| SLVT share of cells (own script) | at most 28% | 8.86% (10,848 of 122,470) | F3 | 21d7e89 |
+| Hold buffers (own script) | under 8% of cell area | 2.49% (5,717 buffers) | F3 | 21d7e89 |
+| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.39% VDD, 0.37% VSS at 1.25 times 13.5 mW | F3 | 21d7e89 |
+| Power at the workload | (for IR) | 86.3 mW, of which 41.6 mW in the macros | F3 | 21d7e89 |
+| Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist | F3 | 21d7e89 |
+| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist | F3 | 21d7e89 |
+| No control output unknown after reset (own script) | none | none in 400 cycles | F3 | 21d7e89 |
+| Read beats per cycle | 2.0 | 2.00 | F3 | 21d7e89 |
+| Write beats per cycle | 2.0 | 2.00 | F3 | 21d7e89 |
+| Request latency | at most 4 cycles | 4 | F3 | 21d7e89 |
+| Read data latency | at most 6 cycles | 4 | F3 | 21d7e89 |
+| Fault latency | at most 4 cycles | 3 | F3 | 21d7e89 |
+| Coverage of the RTL | 90% of lines and of branches | 100% of lines, 99.5% of branches (V1); coverage check passed in F3 | V1, F3 | 5ab1607, 21d7e89 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 (V1); mutants check passed in F3 with 3 survivors | V1, F3 | 5ab1607, 21d7e89 |
+| Placed cells | about 50,000 (estimate) | 115,935 placed, 122,470 after routing and both hold stages (pending) | F3 | 21d7e89 |
+| Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers, four x-groups | F3 | 21d7e89 |
+| Utilization at placement | 53% | 53.53% as placement starts | F3 | 21d7e89 |
+| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0 | F3 | 21d7e89 |
+| Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed | F3 | 21d7e89 |
+| DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes) | F3 | 21d7e89 |
+| Timing constraints (clocks, sdc, constrained, exceptions) | as sign-off states | AUDIT_F3 | F3 | 21d7e89 |
 
 Each run is listed in [runs/index.rst](runs/index.rst) with its record. Open
 items stand in `signoff/pending`.
@@ -67,8 +72,9 @@ Verilator and rumur (for `make model` only).
 | `make bench` | Every testbench run in the simulator |
 | `make model` | The Murphi protocol models (outside CI, about 15 minutes) |
 | `make picture` | Pictures of the placed layout |
-| `make final` | The flow through detailed routing, the shift hold repair, extraction and the GDS |
+| `make final` | The flow through detailed routing, the shift and capture hold ECO stages, extraction and the GDS |
 | `make picture-final` | Picture of the routed layout |
+| `make ir-macro-drop DROP_POWER=FILE` | Static drop of the final layout, one net at a time, for ranking grid changes before a sign-off run; no sign-off |
 | `make signoff` | `make final`, the whole sign-off run, and every check of the project's own: floorplan, fclk skew, shift offsets, scan shift, scan mode switch, reset unknowns, SLVT share, hold-buffer share and the shift workload's static drop |
 
 `build/` holds every result and is never committed. Make it a link to a folder

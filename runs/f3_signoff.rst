@@ -4,9 +4,14 @@ F3: the first complete whole sign-off run
 F3 is ``signoff run signoff/teslin_xbar.toml -j 12`` on commit 21d7e89, on the
 layout that ``make final THREADS=10`` builds from that commit: scan, clock
 trees, routing, the shift and the capture hold ECO stages, extraction and the
-GDS. It ran in all three modes at SS, TT and FF, and every check finished. It
-is the first whole run that did: F1 and F2 (record F1 and F2) were stopped
-before DRC, and F2's timing group had not finished.
+GDS. It ran in all three modes at SS, TT and FF. Every check but four finished
+with a verdict, DRC, gatesim and mutants for the first time (F1 and F2, record
+F1 and F2, were stopped before them). The four that did not are clocks, sdc,
+constrained and exceptions: the run's own process was killed for want of memory
+at about 20:41, 2.5 hours in, when run F4 was started beside it, while their
+audits were still running. The audits' tools ran to their end (21:32 to 21:59),
+but nothing read their results. Run F3a repeats those four checks alone on the
+same layout (section F3a).
 
 What changed since F2
 ---------------------
@@ -83,9 +88,18 @@ The constraint audits
 ~~~~~~~~~~~~~~~~~~~~~
 
 The clocks, sdc, constrained and exceptions checks share one audit a mode at SS,
-which asks the timer for the paths from and to each of the 1,965 ports, before
-and after the SDC is applied. On this layout that took about 2.5 hours for the
-shift mode; AUDIT_STATE
+which asks the timer for the paths from and to each of the 1,965 ports. In F3
+these audits took 2.5 to 3 hours (19:00 to 21:59), the longest part of a whole
+run on this design; F2 was stopped before them too. Their verdicts were lost
+with the run's process (above), so F3a runs them again.
+
+F3a: the constraint audits alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run ... --only clocks,sdc,constrained,exceptions -j 4`` on the same
+layout (main at commit 0142703, whose flow is F3's), started at 22:00 with
+nothing beside it. It was still running when this record was committed; its
+result follows here once it ends.
 
 The four checks that fail on a pending row fail only because the row outlived
 its cause: power, parasitics, port buffers and capture hold pass under them.

@@ -244,13 +244,24 @@ derates and 30 ps setup uncertainty, before any clock tree.
 
    * - F3
      - 21d7e89
-     - whole sign-off, every check finished; port buffers and the capture hold stage
+     - whole sign-off; every check but the four constraint audits, whose verdicts were lost when the run ran out of memory; port buffers and the capture hold stage
      - +44.5 (func SS)
      - 0
      - +12.1 (capture FF)
      - 
      - DRC passed, 0 router markers
      - 122,470
+     - :doc:`f3_signoff`
+
+   * - F3a
+     - 0142703
+     - the four constraint audits of F3 again, alone, on F3's layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - :doc:`f3_signoff`
 
    * - F4

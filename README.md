@@ -18,8 +18,9 @@ twelve macros across the middle, and the shadow copy at the bottom.
 **The design is not signed off.** It has been taken from RTL through scan,
 clock trees, routing, two hold ECO stages and GDS, and a whole sign-off run (F3,
 commit 21d7e89) has been made on the routed, scanned layout in all three modes
-at SS, TT and FF. Every check ran, and the one that missed is the static drop at
-the macros. A denser M8 and M9 grid met it in run F4, but that layout missed
+at SS, TT and FF. Every check but the four constraint audits gave a verdict (the
+run's process ran out of memory while they ran; run F3a repeats them), and the
+one that missed is the static drop at the macros. A denser M8 and M9 grid met it in run F4, but that layout missed
 timing, slew and a port buffer elsewhere, so the flow keeps F3's grid for now.
 What stays open is listed in `signoff/pending` and in the run records. The RTL
 is frozen at commit 5a2b890 (declared at 5ab1607): from here on an RTL change
@@ -54,7 +55,7 @@ needs a reason from a report, a review finding or a failing test.
 | Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0 | F3 | 21d7e89 |
 | Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed | F3 | 21d7e89 |
 | DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes) | F3 | 21d7e89 |
-| Timing constraints (clocks, sdc, constrained, exceptions) | as sign-off states | AUDIT_F3 | F3 | 21d7e89 |
+| Timing constraints (clocks, sdc, constrained, exceptions) | as sign-off states | no verdict yet: lost in F3 (out of memory), running again as F3a | F3, F3a | 21d7e89, 0142703 |
 
 Each run is listed in [runs/index.rst](runs/index.rst) with its record. Open
 items stand in `signoff/pending`.

@@ -210,10 +210,13 @@ The drop is met, but the new placement lost three things that F3 had:
 * Slew: 13 scan inputs over the 320 ps limit at SS. The hold stages repair with
   the design repair skipped, and nothing repairs slew on the chain links that
   they lengthen.
-* ``cluster0_awvalid`` meets logic with no buffer again. The buffer that the port
-  placement gives it is gone after placement's repairs in F3's flow as well; F3
-  passed only because a capture hold buffer happened to become the port's one
-  load. Keeping port buffers out of the repairs does not hold this one.
+* ``cluster0_awvalid`` meets logic with no buffer again. A probe of the
+  placement stage found why: timing-driven global placement had already put a
+  buffer (``rebuffer1713``) at that port, the port placement took it for the
+  port's own, and only the buffers that the port placement inserts are kept out
+  of the repairs, so the first setup repair removed it. The same happens in F3's
+  flow; F3 passed only because a capture hold buffer became the port's one load.
+  Keeping every input's single buffer load out of the repairs is the fix.
 
 The flow went back to F3's grid (commit 7c9c136), so that the layout of main is
 the one that F3 signed off in every check but the drop. The grid change returns

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     add_pdn_stripe -grid $grid -layer M5 -width 0.216 -pitch 2.16 -offset [pin_edge_offset $inst 2.16 0.216 0.108]
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
     add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 2.16 -offset [pin_edge_offset $inst 2.16 0.544 0.272]
-    add_pdn_stripe -grid $grid -layer M8 -width 1.2 -pitch [expr {$strap_pitch_top / 2}] -offset 1.0
+    add_pdn_stripe -grid $grid -layer M8 -width 1.2 -pitch 5.0 -offset 1.0
     add_pdn_connect -grid $grid -layers {M4 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078

@@ -57,8 +57,10 @@ set filler_cells [concat {*}[lmap vt $vt_flavors { list FILLER_ASAP7_75t_$vt FIL
 # Power grid
 set bump_pitch 50.0
 set bump_pad 16.0
-set strap_pitch_top 10.0
-set strap_width_top 1.6
+# M8 and M9 straps of each net every 5 um, 1.5 um wide, so that straps 1.0 um apart meet the wide-metal spacing. At
+# 1.6 um every 10 um, M9 carried most of the drop between the bumps and the macros (run F3: 3.6% and 4.1%).
+set strap_pitch_top 5.0
+set strap_width_top 1.5
 set ir_activity 0.25
 
 # Scan

@@ -69,9 +69,13 @@ set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match scan_* [$bterm getName]]} continue
-    foreach iterm [$net getITerms] {
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
         set inst [$iterm getInst]
-        if {![dict exists $before_buffering [$inst getName]]} {
+        # A buffer that timing-driven placement put at a port before the port placement serves as the port's buffer
+        # too, and must be kept as well (cluster0_awvalid lost one so)
+        set single_buffer [expr {[llength $iterms] == 1 && [regexp {^BUF} [[$inst getMaster] getName]]}]
+        if {![dict exists $before_buffering [$inst getName]] || $single_buffer} {
             $inst setDoNotTouch 1
             incr port_buffers
         }

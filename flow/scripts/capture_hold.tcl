@@ -57,7 +57,7 @@ set before [report_capture before]
 # Pad the misses and route the changes, with the fill taken out to make room
 # The margin leaves room for the few picoseconds by which sign-off, one corner at a time, may read a path worse.
 remove_fillers
-repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" -hold_margin 10 -skip_design
+repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" -hold_margin 10
 set after [report_capture after]
 
 # Fill the gaps that the new buffers left, and check the result

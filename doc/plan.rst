@@ -345,13 +345,13 @@ is held to the same limit.
 
 Each macro has its own grid from its M4 supply bars to M9: M5 and M7 straps every
 1.08 um in alternating nets, M6 pairs every 2.16 um and M8 straps every 5 um, with
-the core's M8 and M9 straps every 10 um above, 1.6 um wide. Run F3 read the
-static drop at the workload's power at 3.6% on VDD and 4.1% on VSS, all of it at
-the macros, and with M9's resistance set to nothing the same analysis read under
-0.3%: M9 carries the drop from the bumps to the macros. Straps 1.5 um wide every
-5 um for each net (1.0 um apart, as wide metal needs) brought it to 1.3% and 1.1%
-in run F4, but that layout missed timing elsewhere, and the grid stays as in F3
-until it closes (record of run F3, section F4). The edge that holds a macro's
+the core's M8 and M9 straps above, 1.5 um wide and each net every 5 um, so that
+neighbouring straps stand the 1.0 um apart that wide metal needs. Run F3 had
+them 1.6 um wide every 10 um and read the static drop at the workload's power at
+3.6% on VDD and 4.1% on VSS, all of it at the macros; with M9's resistance set to
+nothing, the drop of the macros' currents alone fell from 3.3% to 0.2%
+(``make ir-macro-drop``), so M9 carried it. At half the pitch run F4 read 1.3%
+and 1.1% (record of run F3, sections F4 and F5). The edge that holds a macro's
 signal pins lies midway between two M5 straps and two M7 straps, since the router
 must take its 64 to 70 pins up from M4 there. The macros on the right of each pair
 stand 24 nm off the 0.432 um placement grid, so that their pins fall between M5

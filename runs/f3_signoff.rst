@@ -218,9 +218,8 @@ The drop is met, but the new placement lost three things that F3 had:
   flow; F3 passed only because a capture hold buffer became the port's one load.
   Keeping every input's single buffer load out of the repairs is the fix.
 
-The flow went back to F3's grid (commit 7c9c136), so that the layout of main is
-the one that F3 signed off in every check but the drop. The grid change returns
-once these three are mended.
+The flow went back to F3's grid (commit 7c9c136) while the three were looked
+into; section F5 gives the mends and the grid's return.
 
 .. list-table:: Worst slack in F4's timing reports (ns)
    :header-rows: 1
@@ -259,6 +258,63 @@ shift offsets 782 to 970 ps at SS and 459 to 563 ps at FF; SLVT 9.08% (11,183 of
 123,176 cells); hold buffers 2.76% (6,305); shift workload drop 0.28% on VDD and
 0.30% on VSS at 1.25 times 13.5 mW; scan shift, mode switch, reset unknowns and
 floorplan pass.
+
+F5: the grid with the three misses mended (commit 5550b21)
+---------------------------------------------------------
+
+Main's flow brought the denser grid back (efb754d) together with two mends:
+every input whose one load is a buffer keeps it out of the repairs (6862f6e),
+and the capture hold stage repairs slew and capacitance too (5550b21). F5 is
+``signoff run ... --only slack,electrical,parasitics -j 3`` on that layout:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2097 s
+   PASS  parasitics   3 of 3 items passed, 2104 s
+   PASS  slack        66 of 66 items passed, 2109 s
+   figures: period_ns=1 setup_slack_ns=0.009604 hold_slack_ns=0.009459
+
+.. list-table:: Worst slack in F5's timing reports (ns)
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +0.010
+     - +0.019
+     - +0.141
+     - +0.014
+     - +0.202
+     - +0.013
+   * - shift
+     - +6.49
+     - +0.034
+     - +6.98
+     - +0.024
+     - +7.24
+     - +0.013
+   * - capture
+     - +6.89
+     - +0.015
+     - +7.26
+     - +0.015
+     - +7.46
+     - +0.009
+
+Setup at SS is met by 9.6 ps, against F3's 44.5 ps: the margin is thin. The
+project's drop analysis of F5's layout with F4's instance powers reads 1.32% on
+VDD and 1.05% on VSS (``make ir-macro-drop``). SLVT share 7.73% (9,490 of
+122,791 cells) and hold buffers 2.66% (6,118). The other layout and netlist
+checks of F5's layout (power, IR, DRC, LVS, routing, grid, placement, macros,
+equivalence, rtl, structure, crossings, gatesim, corners) run as F5b; the
+constraint audits on it have not been run.
+
+F5b was running when this was committed; its result follows here once it ends.
 
 The DRC windows hold markers of GCUT.AUX.1, M4.W.5, M2.A.1 and a few other
 rules where a window cuts a cell's gates or a wire; sign-off does not judge

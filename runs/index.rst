@@ -275,5 +275,27 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 123,176
      - :doc:`f3_signoff`
 
+   * - F5
+     - 5550b21
+     - slack, electrical and parasitics on the denser grid with the port buffer and slew mends; all pass
+     - +9.6 (func SS)
+     - 0
+     - +9.5
+     - 
+     - 
+     - 122,791
+     - :doc:`f3_signoff`
+
+   * - F5b
+     - 5550b21
+     - power, IR, DRC, LVS, routing and the netlist checks of F5's layout
+     - 
+     - 
+     - 
+     - 
+     - running
+     - 
+     - :doc:`f3_signoff`
+
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -8,35 +8,37 @@ responses, timeouts with target isolation, and SEC-DED protected reorder and
 replay buffers in twelve SRAM macros. All logic but the macros and their codecs
 is built twice, and two checkers compare the copies in every cycle.
 
-![Routed layout of run F3, M1 to M7](doc/images/layout_routed.png)
+![Routed layout of run F5, M1 to M7](doc/images/layout_routed.png)
 
-The picture shows the routed layout of run F3 (layout of commit 21d7e89, the same
-as main's flow), drawn by `make picture-final` with the M8 and M9 bump straps
-hidden: the main copy under the AXI pins at the top, the macro band with its
-twelve macros across the middle, and the shadow copy at the bottom.
+The picture shows the routed layout of run F5 (commit 5550b21, main's flow),
+drawn by `make picture-final` with the M8 and M9 bump straps hidden: the main
+copy under the AXI pins at the top, the macro band with its twelve macros across
+the middle, and the shadow copy at the bottom.
 
 **The design is not signed off.** It has been taken from RTL through scan,
-clock trees, routing, two hold ECO stages and GDS, and a whole sign-off run (F3,
+clock trees, routing, two hold ECO stages and GDS. A whole sign-off run (F3,
 commit 21d7e89) has been made on the routed, scanned layout in all three modes
-at SS, TT and FF. Every check but the four constraint audits gave a verdict (the
+at SS, TT and FF; every check but the four constraint audits gave a verdict (the
 run's process ran out of memory while they ran; run F3a repeats them), and the
-one that missed is the static drop at the macros. A denser M8 and M9 grid met it in run F4, but that layout missed
-timing, slew and a port buffer elsewhere, so the flow keeps F3's grid for now.
-What stays open is listed in `signoff/pending` and in the run records. The RTL
-is frozen at commit 5a2b890 (declared at 5ab1607): from here on an RTL change
-needs a reason from a report, a review finding or a failing test.
+one that missed was the static drop at the macros. Main's flow now has M8 and M9
+at half the pitch for that drop, with two mends that its first layout needed
+(runs F4 and F5). F5's layout has passed slack, electrical and parasitics; its
+other checks run as F5b, and no whole run has been made on it yet. What stays
+open is listed in `signoff/pending` and in the run records. The RTL is frozen at
+commit 5a2b890 (declared at 5ab1607): from here on an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | setup +45 ps at SS, +158 ps at TT, +206 ps at FF; hold +17 ps at SS, +19 ps at TT, +13 ps at FF | F3 | 21d7e89 |
-| Setup and hold, shift and capture, SS, TT and FF | slack 0 | shift: setup +6.46 ns, hold +34 ps at SS, +13 ps at FF; capture: setup +6.86 ns, hold +12 ps at SS, +12 ps at FF | F3 | 21d7e89 |
-| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros (pending); attempt 1 with M8 and M9 at half the pitch: 1.32% and 1.12% at 86.4 mW, reverted for its timing misses | F3, F4 | 21d7e89, a4f70e6 |
+| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout: setup +9.6 ps at SS, +141 ps at TT, +202 ps at FF; hold +19 ps at SS, +14 ps at TT, +13 ps at FF (F5). F3's layout: setup +45 ps at SS, hold +13 ps at FF | F5, F3 | 5550b21, 21d7e89 |
+| Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout: shift setup +6.49 ns, hold +34 ps at SS, +13 ps at FF; capture setup +6.89 ns, hold +15 ps at SS, +9 ps at FF (F5) | F5 | 5550b21 |
+| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); 1.32% and 1.05% on F5's layout by the project's drop analysis; sign-off of F5's layout (F5b) running (pending until it passes) | F3, F4, F5b | 21d7e89, a4f70e6, 5550b21 |
 | fclk skew, func (own script) | 80 ps | 34.1 ps at SS, 15.6 ps at FF, extracted | F3 | 21d7e89 |
 | Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 786 to 993 ps at SS, 464 to 576 ps at FF, extracted | F3 | 21d7e89 |
-| SLVT share of cells (own script) | at most 28% | 8.86% (10,848 of 122,470) | F3 | 21d7e89 |
-| Hold buffers (own script) | under 8% of cell area | 2.49% (5,717 buffers) | F3 | 21d7e89 |
+| SLVT share of cells (own script) | at most 28% | 7.73% (9,490 of 122,791) on main's layout; 8.86% on F3's | F5, F3 | 5550b21, 21d7e89 |
+| Hold buffers (own script) | under 8% of cell area | 2.66% (6,118 buffers) on main's layout; 2.49% on F3's | F5, F3 | 5550b21, 21d7e89 |
 | Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.39% VDD, 0.37% VSS at 1.25 times 13.5 mW | F3 | 21d7e89 |
 | Power at the workload | (for IR) | 86.3 mW, of which 41.6 mW in the macros | F3 | 21d7e89 |
 | Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist | F3 | 21d7e89 |

@@ -308,8 +308,12 @@ and the capture hold stage repairs slew and capacitance too (5550b21). F5 is
 
 Setup at SS is met by 9.6 ps, against F3's 44.5 ps: the margin is thin. The
 project's drop analysis of F5's layout with F4's instance powers reads 1.32% on
-VDD and 1.05% on VSS (``make ir-macro-drop``). SLVT share 7.73% (9,490 of
-122,791 cells) and hold buffers 2.66% (6,118). The other layout and netlist
+VDD and 1.05% on VSS (``make ir-macro-drop``). The own checks on F5's layout
+all pass: fclk skew 52.0 ps at SS and 22.5 ps at FF; shift offsets 708 to 903 ps
+at SS and 422 to 540 ps at FF; SLVT share 7.73% (9,490 of 122,791 cells); hold
+buffers 2.66% (6,118); shift workload drop 0.23% on VDD and 0.25% on VSS at 1.25
+times 13.4 mW; scan shift, mode switch, reset unknowns and floorplan (53.53% as
+placement starts) pass. The other layout and netlist
 checks of F5's layout (power, IR, DRC, LVS, routing, grid, placement, macros,
 equivalence, rtl, structure, crossings, gatesim, corners) run as F5b; the
 constraint audits on it have not been run.

@@ -35,14 +35,14 @@ from a report, a review finding or a failing test.
 | Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout: setup +9.6 ps at SS, +141 ps at TT, +202 ps at FF; hold +19 ps at SS, +14 ps at TT, +13 ps at FF (F5). F3's layout: setup +45 ps at SS, hold +13 ps at FF | F5, F3 | 5550b21, 21d7e89 |
 | Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout: shift setup +6.49 ns, hold +34 ps at SS, +13 ps at FF; capture setup +6.89 ns, hold +15 ps at SS, +9 ps at FF (F5) | F5 | 5550b21 |
 | Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); 1.32% and 1.05% on F5's layout by the project's drop analysis; sign-off of F5's layout (F5b) running (pending until it passes) | F3, F4, F5b | 21d7e89, a4f70e6, 5550b21 |
-| fclk skew, func (own script) | 80 ps | 34.1 ps at SS, 15.6 ps at FF, extracted | F3 | 21d7e89 |
-| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 786 to 993 ps at SS, 464 to 576 ps at FF, extracted | F3 | 21d7e89 |
+| fclk skew, func (own script) | 80 ps | 52.0 ps at SS, 22.5 ps at FF on main's layout; 34.1 and 15.6 ps on F3's; extracted | F5, F3 | 5550b21, 21d7e89 |
+| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 708 to 903 ps at SS, 422 to 540 ps at FF on main's layout; 786 to 993 and 464 to 576 ps on F3's; extracted | F5, F3 | 5550b21, 21d7e89 |
 | SLVT share of cells (own script) | at most 28% | 7.73% (9,490 of 122,791) on main's layout; 8.86% on F3's | F5, F3 | 5550b21, 21d7e89 |
 | Hold buffers (own script) | under 8% of cell area | 2.66% (6,118 buffers) on main's layout; 2.49% on F3's | F5, F3 | 5550b21, 21d7e89 |
-| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.39% VDD, 0.37% VSS at 1.25 times 13.5 mW | F3 | 21d7e89 |
+| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.23% VDD, 0.25% VSS at 1.25 times 13.4 mW on main's layout; 0.39% and 0.37% on F3's | F5, F3 | 5550b21, 21d7e89 |
 | Power at the workload | (for IR) | 86.3 mW, of which 41.6 mW in the macros | F3 | 21d7e89 |
-| Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist | F3 | 21d7e89 |
-| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist | F3 | 21d7e89 |
+| Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist, both layouts | F5, F3 | 5550b21, 21d7e89 |
+| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist, both layouts | F5, F3 | 5550b21, 21d7e89 |
 | No control output unknown after reset (own script) | none | none in 400 cycles | F3 | 21d7e89 |
 | Read beats per cycle | 2.0 | 2.00 | F3 | 21d7e89 |
 | Write beats per cycle | 2.0 | 2.00 | F3 | 21d7e89 |

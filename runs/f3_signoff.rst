@@ -98,8 +98,10 @@ F3a: the constraint audits alone
 
 ``signoff run ... --only clocks,sdc,constrained,exceptions -j 4`` on the same
 layout (main at commit 0142703, whose flow is F3's), started at 22:00 with
-nothing beside it. It was still running when this record was committed; its
-result follows here once it ends.
+nothing beside it. Once runs F5 and F5b ran beside it, its func audit had
+reached 400 of 1,965 ports in 50 minutes, so it could not end within the
+session, and it was stopped at 23:07 with no verdict. The audits stay without
+one (signoff/pending); a whole run with nothing beside it is the next step.
 
 The four checks that fail on a pending row fail only because the row outlived
 its cause: power, parasitics, port buffers and capture hold pass under them.
@@ -318,7 +320,35 @@ checks of F5's layout (power, IR, DRC, LVS, routing, grid, placement, macros,
 equivalence, rtl, structure, crossings, gatesim, corners) run as F5b; the
 constraint audits on it have not been run.
 
-F5b was running when this was committed; its result follows here once it ends.
+F5b is ``signoff run ... --only power,ir,drc,lvs,routing,grid,placement,macros,
+equiv,rtl,structure,crossings,gatesim,corners -j 12`` on F5's layout, from a
+checkout whose flow files equal commit 5550b21's:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 118 s
+   PASS  grid         7 of 7 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 396 s
+   PASS  crossings    9 of 9 items passed, 438 s
+   PASS  lvs          7 of 7 items passed, 1114 s
+   PASS  corners      14 of 14 items passed, 2256 s
+   PASS  gatesim      24 of 24 items passed, 2402 s
+   PASS  macros       15 of 15 items passed, 2731 s
+   PASS  drc          3 of 3 items passed, 2850 s
+           note: the deck ran on 92 of the die's 459 windows; --seed draws others
+   PASS  rtl          7 of 7 items passed, 3032 s
+   PASS  routing      6 of 6 items passed, 3093 s
+   PASS  power        4 of 4 items passed, 3486 s
+   FAIL  ir           2 of 3 items passed, 3875 s
+           fail pending/*: nothing fails under the pending row teslin_xbar:ir: remove the row
+   figures: die_area_um2=43047 core_area_um2=40809 cell_area_um2=19028 wire_length_um=1.1985e+06 power_mw=86.251
+
+The drop is 1.32% on VDD and 1.06% on VSS at 86.2 mW, against 2.4%; the ir row
+is removed. With F5, every check of sign-off but the function checks (unchanged
+since F3: lock, design, bench, coverage, mutants), size (synthesis unchanged) and
+the four constraint audits has passed on main's layout, in two partial runs; no
+whole run has been made on it.
 
 The DRC windows hold markers of GCUT.AUX.1, M4.W.5, M2.A.1 and a few other
 rules where a window cuts a cell's gates or a wire; sign-off does not judge

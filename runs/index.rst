@@ -255,7 +255,7 @@ derates and 30 ps setup uncertainty, before any clock tree.
 
    * - F3a
      - 0142703
-     - the four constraint audits of F3 again, alone, on F3's layout
+     - the four constraint audits of F3 again on F3's layout; stopped unfinished, no verdict
      - 
      - 
      - 
@@ -288,12 +288,12 @@ derates and 30 ps setup uncertainty, before any clock tree.
 
    * - F5b
      - 5550b21
-     - power, IR, DRC, LVS, routing and the netlist checks of F5's layout
+     - power, IR, DRC, LVS, routing and the netlist checks of F5's layout; all pass, drop 1.32% and 1.06%
      - 
      - 
      - 
      - 
-     - running
+     - DRC passed
      - 
      - :doc:`f3_signoff`
 

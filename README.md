@@ -22,8 +22,10 @@ at SS, TT and FF; every check but the four constraint audits gave a verdict (the
 run's process ran out of memory while they ran; run F3a repeats them), and the
 one that missed was the static drop at the macros. Main's flow now has M8 and M9
 at half the pitch for that drop, with two mends that its first layout needed
-(runs F4 and F5). F5's layout has passed slack, electrical and parasitics; its
-other checks run as F5b, and no whole run has been made on it yet. What stays
+(runs F4 and F5). On F5's layout every sign-off check but the function checks
+(unchanged since F3), size and the four constraint audits has passed, in two
+partial runs (F5 and F5b), the drop at 1.32%; no whole run has been made on it
+yet. What stays
 open is listed in `signoff/pending` and in the run records. The RTL is frozen at
 commit 5a2b890 (declared at 5ab1607): from here on an RTL change needs a reason
 from a report, a review finding or a failing test.
@@ -34,13 +36,13 @@ from a report, a review finding or a failing test.
 | --- | --- | --- | --- | --- |
 | Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout: setup +9.6 ps at SS, +141 ps at TT, +202 ps at FF; hold +19 ps at SS, +14 ps at TT, +13 ps at FF (F5). F3's layout: setup +45 ps at SS, hold +13 ps at FF | F5, F3 | 5550b21, 21d7e89 |
 | Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout: shift setup +6.49 ns, hold +34 ps at SS, +13 ps at FF; capture setup +6.89 ns, hold +15 ps at SS, +9 ps at FF (F5) | F5 | 5550b21 |
-| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); 1.32% and 1.05% on F5's layout by the project's drop analysis; sign-off of F5's layout (F5b) running (pending until it passes) | F3, F4, F5b | 21d7e89, a4f70e6, 5550b21 |
+| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); on main's layout 1.32% VDD and 1.06% VSS at 86.2 mW | F3, F4, F5b | 21d7e89, a4f70e6, 5550b21 |
 | fclk skew, func (own script) | 80 ps | 52.0 ps at SS, 22.5 ps at FF on main's layout; 34.1 and 15.6 ps on F3's; extracted | F5, F3 | 5550b21, 21d7e89 |
 | Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 708 to 903 ps at SS, 422 to 540 ps at FF on main's layout; 786 to 993 and 464 to 576 ps on F3's; extracted | F5, F3 | 5550b21, 21d7e89 |
 | SLVT share of cells (own script) | at most 28% | 7.73% (9,490 of 122,791) on main's layout; 8.86% on F3's | F5, F3 | 5550b21, 21d7e89 |
 | Hold buffers (own script) | under 8% of cell area | 2.66% (6,118 buffers) on main's layout; 2.49% on F3's | F5, F3 | 5550b21, 21d7e89 |
 | Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.23% VDD, 0.25% VSS at 1.25 times 13.4 mW on main's layout; 0.39% and 0.37% on F3's | F5, F3 | 5550b21, 21d7e89 |
-| Power at the workload | (for IR) | 86.3 mW, of which 41.6 mW in the macros | F3 | 21d7e89 |
+| Power at the workload | (for IR) | 86.2 mW on main's layout (86.3 mW on F3's), of which 41.6 mW in the macros | F5b, F3 | 5550b21, 21d7e89 |
 | Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist, both layouts | F5, F3 | 5550b21, 21d7e89 |
 | Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist, both layouts | F5, F3 | 5550b21, 21d7e89 |
 | No control output unknown after reset (own script) | none | none in 400 cycles | F3 | 21d7e89 |
@@ -54,10 +56,10 @@ from a report, a review finding or a failing test.
 | Placed cells | about 50,000 (estimate) | 115,935 placed, 122,470 after routing and both hold stages (pending) | F3 | 21d7e89 |
 | Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers, four x-groups | F3 | 21d7e89 |
 | Utilization at placement | 53% | 53.53% as placement starts | F3 | 21d7e89 |
-| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0 | F3 | 21d7e89 |
-| Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed | F3 | 21d7e89 |
-| DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes) | F3 | 21d7e89 |
-| Timing constraints (clocks, sdc, constrained, exceptions) | as sign-off states | no verdict yet: lost in F3 (out of memory), running again as F3a | F3, F3a | 21d7e89, 0142703 |
+| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0, both layouts | F5b, F3 | 5550b21, 21d7e89 |
+| Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed on both layouts | F5b, F3 | 5550b21, 21d7e89 |
+| DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes); both layouts | F5b, F3 | 5550b21, 21d7e89 |
+| Timing constraints (clocks, sdc, constrained, exceptions) | as sign-off states | no verdict yet: lost in F3 (out of memory); the repeat F3a could not end within the session and was stopped (pending) | F3, F3a | 21d7e89, 0142703 |
 
 Each run is listed in [runs/index.rst](runs/index.rst) with its record. Open
 items stand in `signoff/pending`.

@@ -32,7 +32,8 @@ set_load 5 [all_outputs]
 # sclk ports
 # The four shift groups take sclk about 500 to 800 ps apart, so once the tree stands each port is timed against the
 # clock pin of its own registers: the latest of those that an input reaches, and the earliest of those that drive an
-# output. The sign-off configuration lists these registers as offsets. A port with no register takes the mean.
+# output. The sign-off configuration does not list these registers as offsets yet, so sign-off reads these windows
+# against the mean and fails them (pending, run F6). A port with no register takes the mean.
 set sclk_outside [at_mean_arrival sclk]
 set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {fclk rclk} ? [continue] : $port} }]
 

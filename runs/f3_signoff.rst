@@ -11,7 +11,8 @@ constrained and exceptions: the run's own process was killed for want of memory
 at about 20:41, 2.5 hours in, when run F4 was started beside it, while their
 audits were still running. The audits' tools ran to their end (21:32 to 21:59),
 but nothing read their results. Run F3a repeats those four checks alone on the
-same layout (section F3a).
+same layout (section F3a). The four first gave a verdict in the whole run F6,
+on main's layout (record of run F6).
 
 What changed since F2
 ---------------------

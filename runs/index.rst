@@ -296,6 +296,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - DRC passed
      - 
      - :doc:`f3_signoff`
+   * - F6
+     - 737f880
+     - whole sign-off on main's layout (F5's), every check with a verdict: 26 pass; clocks and sdc fail on shift-mode port timing against the staggered groups; record has no recorded figures
+     - +9.6
+     - 0
+     - +9.5
+     - 0
+     - DRC passed
+     - 122,791
+     - :doc:`f6_signoff`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

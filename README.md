@@ -16,17 +16,15 @@ copy under the AXI pins at the top, the macro band with its twelve macros across
 the middle, and the shadow copy at the bottom.
 
 **The design is not signed off.** It has been taken from RTL through scan,
-clock trees, routing, two hold ECO stages and GDS. A whole sign-off run (F3,
-commit 21d7e89) has been made on the routed, scanned layout in all three modes
-at SS, TT and FF; every check but the four constraint audits gave a verdict (the
-run's process ran out of memory while they ran; run F3a repeats them), and the
-one that missed was the static drop at the macros. Main's flow now has M8 and M9
-at half the pitch for that drop, with two mends that its first layout needed
-(runs F4 and F5). On F5's layout every sign-off check but the function checks
-(unchanged since F3), size and the four constraint audits has passed, in two
-partial runs (F5 and F5b), the drop at 1.32%; no whole run has been made on it
-yet. What stays
-open is listed in `signoff/pending` and in the run records. The RTL is frozen at
+clock trees, routing, two hold ECO stages and GDS. The whole sign-off run F6
+(commit 737f880, on main's layout) gave every check a verdict in all three modes
+at SS, TT and FF: 26 checks pass, among them slack, DRC, LVS, IR drop (1.32%),
+equivalence, bench, coverage and mutants. Two fail on one cause, the shift
+mode's port timing against the four staggered shift groups (clocks: port skew
+up to 1.24 ns against 0.5; sdc: port windows against the mean sclk arrival),
+since the configuration does not yet list the staggered port registers as
+offsets; and the record check has no recorded figures yet. Each stands in
+`signoff/pending`, and the run record says what it calls for. The RTL is frozen at
 commit 5a2b890 (declared at 5ab1607): from here on an RTL change needs a reason
 from a report, a review finding or a failing test.
 
@@ -34,9 +32,9 @@ from a report, a review finding or a failing test.
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout: setup +9.6 ps at SS, +141 ps at TT, +202 ps at FF; hold +19 ps at SS, +14 ps at TT, +13 ps at FF (F5). F3's layout: setup +45 ps at SS, hold +13 ps at FF | F5, F3 | 5550b21, 21d7e89 |
-| Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout: shift setup +6.49 ns, hold +34 ps at SS, +13 ps at FF; capture setup +6.89 ns, hold +15 ps at SS, +9 ps at FF (F5) | F5 | 5550b21 |
-| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); on main's layout 1.32% VDD and 1.06% VSS at 86.2 mW | F3, F4, F5b | 21d7e89, a4f70e6, 5550b21 |
+| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout: setup +9.6 ps at SS, +141 ps at TT, +202 ps at FF; hold +19 ps at SS, +14 ps at TT, +13 ps at FF (F5, and the same in the whole run F6). F3's layout: setup +45 ps at SS, hold +13 ps at FF | F5, F6, F3 | 5550b21, 737f880, 21d7e89 |
+| Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout: shift setup +6.49 ns, hold +34 ps at SS, +13 ps at FF; capture setup +6.89 ns, hold +15 ps at SS, +9 ps at FF (F5, and the same in F6) | F5, F6 | 5550b21, 737f880 |
+| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); on main's layout 1.32% VDD and 1.06% VSS at 86.2 mW (F5b; ir passed again in F6) | F3, F4, F5b, F6 | 21d7e89, a4f70e6, 5550b21, 737f880 |
 | fclk skew, func (own script) | 80 ps | 52.0 ps at SS, 22.5 ps at FF on main's layout; 34.1 and 15.6 ps on F3's; extracted | F5, F3 | 5550b21, 21d7e89 |
 | Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 708 to 903 ps at SS, 422 to 540 ps at FF on main's layout; 786 to 993 and 464 to 576 ps on F3's; extracted | F5, F3 | 5550b21, 21d7e89 |
 | SLVT share of cells (own script) | at most 28% | 7.73% (9,490 of 122,791) on main's layout; 8.86% on F3's | F5, F3 | 5550b21, 21d7e89 |
@@ -59,7 +57,9 @@ from a report, a review finding or a failing test.
 | Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0, both layouts | F5b, F3 | 5550b21, 21d7e89 |
 | Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed on both layouts | F5b, F3 | 5550b21, 21d7e89 |
 | DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes); both layouts | F5b, F3 | 5550b21, 21d7e89 |
-| Timing constraints (clocks, sdc, constrained, exceptions) | as sign-off states | no verdict yet: lost in F3 (out of memory); the repeat F3a could not end within the session and was stopped (pending) | F3, F3a | 21d7e89, 0142703 |
+| Timing constraints: constrained, exceptions | as sign-off states | pass: every port, clock pin and endpoint constrained in all three modes; 17 exceptions, each with a reason and matching paths | F6 | 737f880 |
+| Timing constraints: clocks (port skew) | port registers within 50 ps (fclk), 0.5 ns (rclk, sclk) of the mean | func: fclk 18.0 ps, rclk 1.1 ps at SS; capture: sclk 18.0 ps; shift: sclk 1.24 ns at SS, 0.91 ns at TT, 0.74 ns at FF, from the staggered groups (pending) | F6 | 737f880 |
+| Timing constraints: sdc | port windows against the mean clock arrival | func and capture pass; shift: 17 inputs and the outputs of 197 delay groups timed against their own group's register, 0.4 to 1.24 ns off the mean (pending) | F6 | 737f880 |
 
 Each run is listed in [runs/index.rst](runs/index.rst) with its record. Open
 items stand in `signoff/pending`.

@@ -44,14 +44,14 @@ from a report, a review finding or a failing test.
 | Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist, both layouts | F5, F3 | 5550b21, 21d7e89 |
 | Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist, both layouts | F5, F3 | 5550b21, 21d7e89 |
 | No control output unknown after reset (own script) | none | none in 400 cycles | F3 | 21d7e89 |
-| Read beats per cycle | 2.0 | 2.00 | F3 | 21d7e89 |
-| Write beats per cycle | 2.0 | 2.00 | F3 | 21d7e89 |
-| Request latency | at most 4 cycles | 4 | F3 | 21d7e89 |
-| Read data latency | at most 6 cycles | 4 | F3 | 21d7e89 |
-| Fault latency | at most 4 cycles | 3 | F3 | 21d7e89 |
-| Coverage of the RTL | 90% of lines and of branches | 100% of lines, 99.5% of branches (V1); coverage check passed in F3 | V1, F3 | 5ab1607, 21d7e89 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 (V1); mutants check passed in F3 with 3 survivors | V1, F3 | 5ab1607, 21d7e89 |
-| Placed cells | about 50,000 (estimate) | 115,935 placed, 122,470 after routing and both hold stages (pending) | F3 | 21d7e89 |
+| Read beats per cycle | 2.0 | 2.00 | F3, F6 | 21d7e89, 737f880 |
+| Write beats per cycle | 2.0 | 2.00 | F3, F6 | 21d7e89, 737f880 |
+| Request latency | at most 4 cycles | 4 | F3, F6 | 21d7e89, 737f880 |
+| Read data latency | at most 6 cycles | 4 | F3, F6 | 21d7e89, 737f880 |
+| Fault latency | at most 4 cycles | 3 | F3, F6 | 21d7e89, 737f880 |
+| Coverage of the RTL | 90% of lines and of branches | 100% of lines, 99.5% of branches (V1); coverage check passed in F3 and F6 | V1, F3, F6 | 5ab1607, 21d7e89, 737f880 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 (V1); mutants check passed in F3 and F6 with 3 survivors | V1, F3, F6 | 5ab1607, 21d7e89, 737f880 |
+| Placed cells | about 50,000 (estimate) | 122,791 after routing and both hold stages on main's layout (F6); 115,935 placed and 122,470 at the end on F3's (pending) | F6, F3 | 737f880, 21d7e89 |
 | Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers, four x-groups | F3 | 21d7e89 |
 | Utilization at placement | 53% | 53.53% as placement starts | F3 | 21d7e89 |
 | Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0, both layouts | F5b, F3 | 5550b21, 21d7e89 |

@@ -296,6 +296,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - DRC passed
      - 
      - :doc:`f3_signoff`
+   * - C6
+     - c811fe2
+     - CI from a clean clone with an empty HOME, 11 passed, 0 failed, 40 minutes; the early sign-off passed with F6's pending rows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - F6
      - 737f880
      - whole sign-off on main's layout (F5's), every check with a verdict: 26 pass; clocks and sdc fail on shift-mode port timing against the staggered groups; record has no recorded figures

@@ -196,5 +196,31 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_SCRIPTS)/stream_gds.py
 	  --no-layout $(shell echo $(MACROS) | tr ' ' ,) --top $(TOP) --out $@.new $< 2>&1 | tee $(FINAL_DIR)/stream.log
 	mv $@.new $@
 
+# The registers at ports in shift mode, which the sign-off configuration lists as offsets ([[timing.offset]]). The
+# list is generated from the final netlist and committed; 'make offsets' renews it, and 'make check-offsets' fails
+# while the committed list differs from the one that the final netlist gives.
+OFFSET_LIST := signoff/$(TOP).offsets.toml
+SHIFT_PORT_REGISTERS = PLATFORM_DIR='$(PLATFORM_DIR)' OFFSET_NETLIST='$(abspath $(FINAL_DEF:.def=.v))' \
+                       $(PNR_RUN) $(FLOW_SCRIPTS)/shift_port_registers.tcl
+
+.PHONY: offsets check-offsets check-offsets-case
+$(FINAL_DIR)/offsets.toml: $(FINAL_DEF) $(FLOW_SCRIPTS)/shift_port_registers.tcl $(FLOW_SETTINGS)
+	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	OFFSET_LIST='$(abspath $@).new' $(SHIFT_PORT_REGISTERS) > $(FINAL_DIR)/offsets.log 2>&1 || { tail -20 $(FINAL_DIR)/offsets.log; exit 1; }
+	@grep "^shift port registers:" $(FINAL_DIR)/offsets.log
+	mv $@.new $@
+
+offsets: $(FINAL_DIR)/offsets.toml
+	cp $< $(OFFSET_LIST)
+
+check-offsets: $(FINAL_DIR)/offsets.toml
+	@if cmp -s $< $(OFFSET_LIST); then echo "PASS: $(OFFSET_LIST) lists the final netlist's shift port registers"; \
+	else diff $(OFFSET_LIST) $< | head -20; echo "FAIL: $(OFFSET_LIST) differs from the final netlist's list (make offsets)"; exit 1; fi
+
+# Shows the comparison failing on a committed list that misses one register
+check-offsets-case: $(FINAL_DIR)/offsets.toml
+	@sed '5d' $< > $(FINAL_DIR)/offsets_case.toml
+	@! $(MAKE) --no-print-directory check-offsets OFFSET_LIST=$(FINAL_DIR)/offsets_case.toml
+
 clean::
 	rm -rf $(BUILD)/route $(BUILD)/shift_hold $(BUILD)/capture_hold $(FINAL_DIR)

@@ -1,5 +1,6 @@
 # Teslin-XBAR sign-off configuration
-include = "signoff/teslin_xbar.limits.toml"
+# The locked limits, and the shift port registers that 'make offsets' lists from the final netlist
+include = ["signoff/teslin_xbar.limits.toml", "signoff/teslin_xbar.offsets.toml"]
 design = "design.json"
 patience = 3
 

@@ -32,8 +32,9 @@ set_load 5 [all_outputs]
 # sclk ports
 # The four shift groups take sclk about 500 to 800 ps apart, so once the tree stands each port is timed against the
 # clock pin of its own registers: the latest of those that an input reaches, and the earliest of those that drive an
-# output. The sign-off configuration does not list these registers as offsets yet, so sign-off reads these windows
-# against the mean and fails them (pending, run F6). A port with no register takes the mean.
+# output. The sign-off configuration lists every register at a port in shift as an offset ('make offsets'), which takes
+# them out of sign-off's port skew about the mean. Sign-off still reads these windows against the mean arrival, as the
+# locked limits state for the test modes, and so fails them (pending). A port with no register takes the mean.
 set sclk_outside [at_mean_arrival sclk]
 set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {fclk rclk} ? [continue] : $port} }]
 

@@ -2,7 +2,7 @@
 # The locked limits, and the shift port registers that 'make offsets' lists from the final netlist
 include = ["signoff/teslin_xbar.limits.toml", "signoff/teslin_xbar.offsets.toml"]
 design = "design.json"
-patience = 3
+patience = 5
 
 [files]
 synth = "build/synth/teslin_xbar.v"

@@ -228,6 +228,32 @@ It takes each register's arrival midway between early and late, because the line
 is common to all groups up to its tap, and then takes 5% of the step between the
 groups' means off the least offset and adds it to the most.
 
+Port timing in shift
+~~~~~~~~~~~~~~~~~~~~
+
+The ports' registers lie in all four groups, so in shift they take ``sclk`` up to
+about 1.2 ns before or after the mean arrival of all registers at SS. The shift
+constraints therefore time each port against the clock pin of its own register:
+an input against the latest register that it reaches, an output against the
+earliest register that drives it. The sign-off configuration lists the registers
+at ports in shift as offsets, registers clocked apart for pin timing, so that
+sign-off's port skew about the mean leaves them out. ``make offsets`` writes the
+list from the final netlist under the shift case analysis: the registers that
+start a path to an output, and those that an input reaches at any pin but the
+functional D of a scan flip-flop, which the shift constraints cut. ``make
+check-offsets`` fails while the committed list differs from the final netlist's.
+The list holds no mode, so these registers are also left out of sign-off's port
+skew in ``func`` and ``capture``. The project's fclk skew check still measures
+every register against its own bar of 80 ps, and run F6, made before the list,
+found every port register within 18 ps of the mean in both modes.
+
+Sign-off reads the port windows of the test modes against the mean arrival, as
+the locked limits state. Against the mean, an output launched by group 0 changes
+up to 1.24 ns early at SS, and hold delay on that path would break the same
+port's budget in ``func``. An input that reaches group 3 arrives up to 1.24 ns
+late; those inputs are ``scan_in`` and the two resets, which the shift hold stage
+could pad. Both windows stay open items.
+
 Port buffers and hold in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

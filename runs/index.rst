@@ -316,6 +316,36 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - DRC passed
      - 122,791
      - :doc:`f6_signoff`
+   * - F7
+     - 6135427
+     - whole sign-off with --record, on the same layout, with the shift port registers listed as offsets: 24 pass; the four constraint audits ran past their 180-minute time-out (clocks, sdc, constrained and exceptions without a verdict); 15 figures recorded in runs/signoff.csv
+     - +9.6
+     - 0
+     - +9.5
+     - 0
+     - DRC passed
+     - 122,791
+     - :doc:`f7_signoff`
+   * - C7
+     - dccc645
+     - CI from a clean clone with an empty HOME, 11 passed, 0 failed, 40 minutes; the early sign-off passed with the offsets list included
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T1
+     - T1a to T1d (branch probe-shift-inputs, lost with its machine)
+     - probe: shift inputs timed against the mean arrival, padded by the shift hold stage, judged by sign-off's slack check alone; with the resets as well, fclk_rst_n misses its func recovery bound by 0.78 ns at SS (T1c); with scan_in alone, all 66 slack items are met (T1d)
+     - +9.5 (T1d)
+     - 
+     - +9.5
+     - 
+     - 
+     - 
+     - :doc:`t1_shift_inputs`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -19,12 +19,18 @@ the middle, and the shadow copy at the bottom.
 clock trees, routing, two hold ECO stages and GDS. The whole sign-off run F6
 (commit 737f880, on main's layout) gave every check a verdict in all three modes
 at SS, TT and FF: 26 checks pass, among them slack, DRC, LVS, IR drop (1.32%),
-equivalence, bench, coverage and mutants. Two fail on one cause, the shift
-mode's port timing against the four staggered shift groups (clocks: port skew
-up to 1.24 ns against 0.5; sdc: port windows against the mean sclk arrival),
-since the configuration does not yet list the staggered port registers as
-offsets; and the record check has no recorded figures yet. Each stands in
-`signoff/pending`, and the run record says what it calls for. The RTL is frozen at
+equivalence, bench, coverage and mutants. Two failed on the shift mode's port
+timing against the four staggered shift groups: clocks (port skew up to
+1.24 ns against 0.5) and sdc (port windows against the mean sclk arrival). The
+configuration now lists the registers at ports in shift as offsets
+(`make offsets`), which takes them out of the port skew. The whole run F7
+(commit 6135427, the same layout) recorded its figures in `runs/signoff.csv`
+and passed 24 checks, but its four constraint audits ran past their time-out,
+so the clocks verdict with the offsets list is still to come. The shift port
+windows stay in `signoff/pending`: the locked limits read them against the mean
+arrival. The outputs can't meet that with staggered groups; probe T1 met it at
+the scan inputs with hold padding, with every slack item met, on a branch.
+The RTL is frozen at
 commit 5a2b890 (declared at 5ab1607): from here on an RTL change needs a reason
 from a report, a review finding or a failing test.
 
@@ -58,8 +64,9 @@ from a report, a review finding or a failing test.
 | Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed on both layouts | F5b, F3 | 5550b21, 21d7e89 |
 | DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes); both layouts | F5b, F3 | 5550b21, 21d7e89 |
 | Timing constraints: constrained, exceptions | as sign-off states | pass: every port, clock pin and endpoint constrained in all three modes; 17 exceptions, each with a reason and matching paths | F6 | 737f880 |
-| Timing constraints: clocks (port skew) | port registers within 50 ps (fclk), 0.5 ns (rclk, sclk) of the mean | func: fclk 18.0 ps, rclk 1.1 ps at SS; capture: sclk 18.0 ps; shift: sclk 1.24 ns at SS, 0.91 ns at TT, 0.74 ns at FF, from the staggered groups (pending) | F6 | 737f880 |
-| Timing constraints: sdc | port windows against the mean clock arrival | func and capture pass; shift: 17 inputs and the outputs of 197 delay groups timed against their own group's register, 0.4 to 1.24 ns off the mean (pending) | F6 | 737f880 |
+| Timing constraints: clocks (port skew) | port registers within 50 ps (fclk), 0.5 ns (rclk, sclk) of the mean | func: fclk 18.0 ps, rclk 1.1 ps at SS; capture: sclk 18.0 ps; shift: sclk 1.24 ns at SS, 0.91 ns at TT, 0.74 ns at FF, from the staggered groups (F6). The 1,690 shift port registers are now listed as offsets and were all matched (F7); no verdict yet, the audit timed out | F6, F7 | 737f880, 6135427 |
+| Timing constraints: sdc | port windows against the mean clock arrival | func and capture pass; shift: 17 inputs and the outputs of 197 delay groups timed against their own group's register, 0.4 to 1.24 ns off the mean (F6, pending). Probe T1, on a branch: the 16 scan inputs timed against the mean with hold padding, every slack item met (setup +9.5 ps, hold +9.5 ps); padding fclk_rst_n as well misses its func bound by 0.78 ns at SS | F6, T1 | 737f880; T1's probe branch was lost with its machine (T1c, T1d in its record) |
+| Record of figures | a whole run recorded | 15 figures in `runs/signoff.csv`, written by `signoff run --record` | F7 | 6135427 |
 
 Each run is listed in [runs/index.rst](runs/index.rst) with its record. Open
 items stand in `signoff/pending`.
@@ -80,7 +87,8 @@ Verilator and rumur (for `make model` only).
 | `make final` | The flow through detailed routing, the shift and capture hold ECO stages, extraction and the GDS |
 | `make picture-final` | Picture of the routed layout |
 | `make ir-macro-drop DROP_POWER=FILE` | Static drop of the final layout, one net at a time, for ranking grid changes before a sign-off run; no sign-off |
-| `make signoff` | `make final`, the whole sign-off run, and every check of the project's own: floorplan, fclk skew, shift offsets, scan shift, scan mode switch, reset unknowns, SLVT share, hold-buffer share and the shift workload's static drop |
+| `make offsets` | Writes `signoff/teslin_xbar.offsets.toml`, the registers at ports in shift mode that the sign-off configuration lists as offsets, from the final netlist; `make check-offsets` fails while the committed list differs, and `make check-offsets-case` shows it failing on a list without one register |
+| `make signoff` | `make final`, the whole sign-off run, and every check of the project's own: the offsets list, floorplan, fclk skew, shift offsets, scan shift, scan mode switch, reset unknowns, SLVT share, hold-buffer share and the shift workload's static drop |
 
 `build/` holds every result and is never committed. Make it a link to a folder
 of your own under `/var/cache` if you want results to outlive the checkout.

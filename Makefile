@@ -214,12 +214,20 @@ signoff: final
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_run.log || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed signoff-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# The project's own checks of the targets that the sign-off command doesn't measure, on the final layout, one after
+# another; each runs, and the target fails if any of them failed.
+signoff-checks: final
+	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT_ARGS) 2>&1 | tee $(BUILD)/signoff_$$check.log || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every own check passed"
 
 # What CI runs for the flow: synthesis, the stages through global placement, and the proofs on the placed netlist
 ci: synth place equiv check-scan check-lockstep-reset check-reset-unknowns

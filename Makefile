@@ -1,7 +1,9 @@
 # Teslin-XBAR
 
 TOP := teslin_xbar
-THREADS ?= 4
+# Threads of each flow tool. The placer and router repeat exactly only at a fixed count, and main's recorded layout
+# (runs F5 to F8) is built with 10, so that is the default; another count builds a different layout.
+THREADS ?= 10
 BUILD := build
 
 SHELL := /bin/bash

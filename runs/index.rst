@@ -346,6 +346,26 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 
      - :doc:`t1_shift_inputs`
+   * - F8
+     - 80c91cb
+     - whole sign-off with --record, alone, on the same layout rebuilt on a new machine (every figure equal to F5 to F7's), with the own checks (make signoff-checks, 378612c, all pass): 27 pass, clocks among them; SIGNOFF OPEN on sdc alone, its two pending shift port items; 19 figures recorded
+     - +9.6
+     - 0
+     - +9.5
+     - 0
+     - DRC passed
+     - 122,791
+     - :doc:`f8_signoff`
+   * - C8
+     - 378612c
+     - CI from a clean clone with an empty HOME, beside F8's constraint audits, 11 passed, 0 failed, 32 minutes (function sign-off 1,933 s, early sign-off 1,214 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -366,6 +366,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 
      - 
+   * - F9
+     - eb06258
+     - whole sign-off with --record, alone, on the layout with the scan inputs and rclk_rst_n timed about the mean sclk arrival in shift (558 and 62 shift hold buffers, 122,974 cells), with the own checks (all pass): 27 pass; SIGNOFF OPEN on sdc alone, now fclk_rst_n and the outputs of 195 delay groups in shift
+     - +9.4
+     - 0
+     - +11.3
+     - 0
+     - DRC passed
+     - 122,974
+     - :doc:`f9_signoff`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -8,27 +8,29 @@ responses, timeouts with target isolation, and SEC-DED protected reorder and
 replay buffers in twelve SRAM macros. All logic but the macros and their codecs
 is built twice, and two checkers compare the copies in every cycle.
 
-![Routed layout of run F5, M1 to M7](doc/images/layout_routed.png)
+![Routed layout of run F9, M1 to M7](doc/images/layout_routed.png)
 
-The picture shows the routed layout of run F5 (commit 5550b21, main's flow),
+The picture shows the routed layout of run F9 (commit eb06258, main's flow),
 drawn by `make picture-final` with the M8 and M9 bump straps hidden: the main
 copy under the AXI pins at the top, the macro band with its twelve macros across
 the middle, and the shadow copy at the bottom.
 
 **The design is not signed off.** It has been taken from RTL through scan,
 clock trees, routing, two hold ECO stages and GDS. The latest whole sign-off
-run, F8 (commit 80c91cb, on main's layout, alone, with `--record`), ran every
+run, F9 (commit eb06258, on main's layout, alone, with `--record`), ran every
 check in all three modes at SS, TT and FF: 27 checks pass, among them slack,
-clocks, constrained, exceptions, DRC, LVS, IR drop (1.32%), equivalence, bench,
+clocks, constrained, exceptions, DRC, LVS, IR drop, equivalence, bench,
 coverage and mutants, and its verdict is SIGNOFF OPEN on one check, sdc, whose
-two failing items stand in `signoff/pending`: in shift mode, 17 inputs and the
-outputs of 197 delay groups miss the port window of 0 to 2 ns read against the
+two failing items stand in `signoff/pending`: in shift mode, one input (`fclk_rst_n`) and
+the outputs of 195 delay groups miss the port window of 0 to 2 ns read against the
 mean sclk arrival. The locked limits read the test modes' port windows against
 the mean arrival, while the plan times the four staggered shift groups' port
 registers against their own clock pins and lists them as offsets
-(`make offsets`), which is what made the clocks check pass. The outputs can't
-meet the window about the mean without breaking their func port budgets; probe
-T1 met it at the scan inputs with hold padding, on a branch.
+(`make offsets`), which is what made the clocks check pass. Since F9 the scan
+inputs and `rclk_rst_n` are timed about the mean and padded where they need it;
+`fclk_rst_n` can't be padded without breaking its func recovery bound, and the
+outputs launched before the mean can't be delayed without breaking their func
+port budgets.
 The RTL is frozen at
 commit 5a2b890 (declared at 5ab1607): from here on an RTL change needs a reason
 from a report, a review finding or a failing test.
@@ -37,13 +39,13 @@ from a report, a review finding or a failing test.
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout: setup +9.6 ps at SS, +141 ps at TT, +202 ps at FF; hold +19 ps at SS, +14 ps at TT, +13 ps at FF (F5, and the same in the whole runs F6 and F8). F3's layout: setup +45 ps at SS, hold +13 ps at FF | F5, F6, F8, F3 | 5550b21, 737f880, 80c91cb, 21d7e89 |
-| Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout: shift setup +6.49 ns, hold +34 ps at SS, +13 ps at FF; capture setup +6.89 ns, hold +15 ps at SS, +9 ps at FF (F5, and the same in F6 and F8) | F5, F6, F8 | 5550b21, 737f880, 80c91cb |
+| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | main's layout (F9): setup +9.4 ps at SS, +143 ps at TT, +202 ps at FF; hold +19 ps at SS, +16 ps at TT, +13 ps at FF. F8's layout (F5 to F8): setup +9.6 ps at SS, hold +13 ps at FF. F3's layout: setup +45 ps at SS, hold +13 ps at FF | F9, F8, F3 | eb06258, 80c91cb, 21d7e89 |
+| Setup and hold, shift and capture, SS, TT and FF | slack 0 | main's layout (F9): shift setup +6.02 ns, hold +34 ps at SS, +13 ps at FF; capture setup +5.21 ns, hold +15 ps at SS, +11 ps at TT, +12 ps at FF; hold from the scan inputs in shift +320 ps at SS, +68 ps at FF | F9 | eb06258 |
 | Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | F3's grid: 3.57% VDD, 4.12% VSS at 86.3 mW, at the macros. Main's grid: 1.32% and 1.12% at 86.4 mW (F4's layout); on main's layout 1.32% VDD and 1.06% VSS at 86.2 mW (F5b; ir passed again in F6 and F8) | F3, F4, F5b, F6, F8 | 21d7e89, a4f70e6, 5550b21, 737f880, 80c91cb |
 | fclk skew, func (own script) | 80 ps | 52.0 ps at SS, 22.5 ps at FF on main's layout; 34.1 and 15.6 ps on F3's; extracted | F5, F8, F3 | 5550b21, 378612c, 21d7e89 |
 | Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 708 to 903 ps at SS, 422 to 540 ps at FF on main's layout; 786 to 993 and 464 to 576 ps on F3's; extracted | F5, F8, F3 | 5550b21, 378612c, 21d7e89 |
-| SLVT share of cells (own script) | at most 28% | 7.73% (9,490 of 122,791) on main's layout; 8.86% on F3's | F5, F8, F3 | 5550b21, 378612c, 21d7e89 |
-| Hold buffers (own script) | under 8% of cell area | 2.66% (6,118 buffers) on main's layout; 2.49% on F3's | F5, F8, F3 | 5550b21, 378612c, 21d7e89 |
+| SLVT share of cells (own script) | at most 28% | 7.72% (9,490 of 122,974) on main's layout (F9); 7.73% on F8's; 8.86% on F3's | F9, F8, F3 | eb06258, 378612c, 21d7e89 |
+| Hold buffers (own script) | under 8% of cell area | 2.76% (6,301 buffers) on main's layout (F9); 2.66% (6,118) on F8's; 2.49% on F3's | F9, F8, F3 | eb06258, 378612c, 21d7e89 |
 | Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.23% VDD, 0.25% VSS at 1.25 times 13.4 mW on main's layout; 0.39% and 0.37% on F3's | F5, F8, F3 | 5550b21, 378612c, 21d7e89 |
 | Power at the workload | (for IR) | 86.2 mW on main's layout (86.3 mW on F3's), of which 41.6 mW in the macros | F5b, F3 | 5550b21, 21d7e89 |
 | Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist, both layouts | F5, F8, F3 | 5550b21, 378612c, 21d7e89 |
@@ -56,16 +58,16 @@ from a report, a review finding or a failing test.
 | Fault latency | at most 4 cycles | 3 | F3, F6 | 21d7e89, 737f880 |
 | Coverage of the RTL | 90% of lines and of branches | 100% of lines, 99.5% of branches (V1); coverage check passed in F3, F6 and F8 | V1, F3, F6, F8 | 5ab1607, 21d7e89, 737f880, 80c91cb |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 (V1); mutants check passed in F3, F6 and F8 with 3 survivors | V1, F3, F6, F8 | 5ab1607, 21d7e89, 737f880, 80c91cb |
-| Placed cells | about 50,000 (estimate) | 122,791 after routing and both hold stages on main's layout (F6, F8); 115,935 placed and 122,470 at the end on F3's (pending) | F6, F8, F3 | 737f880, 80c91cb, 21d7e89 |
+| Placed cells | about 50,000 (estimate) | 122,974 after routing and both hold stages on main's layout (F9); 122,791 on F8's; 115,935 placed and 122,470 at the end on F3's (pending) | F9, F8, F3 | eb06258, 80c91cb, 21d7e89 |
 | Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers, four x-groups | F3 | 21d7e89 |
 | Utilization at placement | 53% | 53.53% as placement starts | F3 | 21d7e89 |
 | Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed, with scan_en held at 0, both layouts; rtl rests 412 of 78,819 compare points on 20,000 random cycles (F8) | F5b, F8, F3 | 5550b21, 80c91cb, 21d7e89 |
 | Routing | no router marker, signals on M1 to M7 | 0 router markers; routing check passed on both layouts | F5b, F8, F3 | 5550b21, 80c91cb, 21d7e89 |
 | DRC and LVS | no class beyond a stock block's | DRC passed on 92 of 459 windows; LVS passed (metal traced to every pin; macros as black boxes); both layouts | F5b, F8, F3 | 5550b21, 80c91cb, 21d7e89 |
-| Timing constraints: constrained, exceptions | as sign-off states | pass: every port, clock pin and endpoint constrained in all three modes; 17 exceptions, each with a reason and matching paths | F6, F8 | 737f880, 80c91cb |
-| Timing constraints: clocks (port skew) | port registers within 50 ps (fclk), 0.5 ns (rclk, sclk) of the mean | pass: func fclk 18.0 ps at SS, 11.6 at TT, 8.3 at FF; rclk 1.1 to 1.4 ps; capture sclk 18.0 ps at SS; shift: the 1,690 port registers of the staggered groups are listed as offsets (before the list, F6: 1.24 ns at SS) | F8, F6 | 80c91cb, 737f880 |
-| Timing constraints: sdc | port windows against the mean clock arrival | func and capture pass; shift (pending): 17 inputs and the outputs of 197 delay groups timed against their own group's register, 0.4 to 1.24 ns off the window about the mean, e.g. scan_in[0] at [-1.24, 0.76] ns, fclk_rst_n at [0.43, 2.43] ns (F8, as F6). Probe T1, on a branch: the 16 scan inputs timed against the mean with hold padding, every slack item met (setup +9.5 ps, hold +9.5 ps); padding fclk_rst_n as well misses its func bound by 0.78 ns at SS | F8, F6, T1 | 80c91cb, 737f880; T1's probe branch was lost with its machine (T1c, T1d in its record) |
-| Record of figures | a whole run recorded | 19 figures in `runs/signoff.csv`, written by `signoff run --record` (15 in F7, the same values) | F8, F7 | 80c91cb, 6135427 |
+| Timing constraints: constrained, exceptions | as sign-off states | pass: every port, clock pin and endpoint constrained in all three modes; 17 exceptions, each with a reason and matching paths | F6, F8, F9 | 737f880, 80c91cb, eb06258 |
+| Timing constraints: clocks (port skew) | port registers within 50 ps (fclk), 0.5 ns (rclk, sclk) of the mean | pass: func fclk 18.0 ps at SS, 11.6 at TT, 8.3 at FF; rclk 1.1 to 1.4 ps; capture sclk 18.0 ps at SS; shift: the 1,690 port registers of the staggered groups are listed as offsets (before the list, F6: 1.24 ns at SS) | F9, F8, F6 | eb06258, 80c91cb, 737f880 |
+| Timing constraints: sdc | port windows against the mean clock arrival | func and capture pass; shift (pending): fclk_rst_n at [0.43, 2.43] ns and the outputs of 195 delay groups, 0.4 to 1.24 ns off the window about the mean (F9). The 16 scan inputs and rclk_rst_n, which F6 and F8 listed, meet it since eb06258: timed about the mean, padded by the shift hold stage | F9, F8 | eb06258, 80c91cb |
+| Record of figures | a whole run recorded | 19 figures in `runs/signoff.csv`, written by `signoff run --record` | F9, F8 | eb06258, 80c91cb |
 
 Each run is listed in [runs/index.rst](runs/index.rst) with its record. Open
 items stand in `signoff/pending`.
@@ -91,8 +93,8 @@ Verilator and rumur (for `make model` only).
 | `make signoff-checks` | The project's own checks alone on the final layout, one after another |
 
 The flow tools run with `THREADS=10` unless told otherwise: placement and routing
-repeat exactly only at a fixed thread count, and the recorded layout of runs F5
-to F8 is the one that 10 threads build.
+repeat exactly only at a fixed thread count, and the recorded layouts of runs F5
+to F9 are the ones that 10 threads build.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 of your own under `/var/cache` if you want results to outlive the checkout.

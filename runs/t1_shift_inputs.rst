@@ -81,3 +81,7 @@ corner (within 20 ps to spare), which leaves the two resets of the 17 inputs
 that F6 listed; that is still to be shown by a whole run. Next: bring T1d
 to main and make one whole run alone on its layout; the reset inputs need a pad
 sized for both bounds, or stay pending.
+
+Commit eb06258 brought T1d to main, with ``rclk_rst_n`` timed the same way, and
+the whole run F9 judged that layout: the 16 scan inputs and ``rclk_rst_n`` meet
+the window about the mean, and every check but sdc passes.

@@ -376,6 +376,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - DRC passed
      - 122,974
      - :doc:`f9_signoff`
+   * - C9
+     - eb06258
+     - CI from a clean clone with an empty HOME, beside the end of F9, 11 passed, 0 failed, 32 minutes (early sign-off 1,089 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

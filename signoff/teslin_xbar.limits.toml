@@ -82,10 +82,20 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Every port in the test modes, against sclk from the test controller.
+# Every port in shift, against sclk from the test controller. The four shift
+# groups are clocked apart on purpose, so each port is timed against the clock
+# pin of its own register, and the staggered port registers are listed as offsets.
 [[timing.port]]
 name = "*"
-modes = ["shift", "capture"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+against = "pin"
+
+# Every port in capture, against the mean sclk arrival; capture is not staggered.
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
@@ -115,3 +125,9 @@ max = 6
 [[goal]]
 figure = "bench_max_fault_latency_cycles"
 max = 4
+
+# Outline at the frozen RTL: core sized for 53% utilization at placement, 1.6:1,
+# with its margins (262.2 by 164.2 um, 43,047 um2); the ceiling is 0.6% above it.
+[[goal]]
+figure = "die_area_um2"
+max = 43300

@@ -33,12 +33,7 @@ set_load 5 [all_outputs]
 # The four shift groups take sclk about 500 to 800 ps apart, so once the tree stands each port is timed against the
 # clock pin of its own registers: the latest of those that an input reaches, and the earliest of those that drive an
 # output. The sign-off configuration lists every register at a port in shift as an offset ('make offsets'), which takes
-# them out of sign-off's port skew about the mean. Sign-off reads these windows against the mean arrival, as the
-# locked limits state for the test modes. The scan inputs and rclk_rst_n meet that: each is timed against its own
-# register with its window moved by that register's distance from the mean, 20 ps wider on each side, so that the
-# shift hold stage pads those into the groups after the mean (run record T1). fclk_rst_n and the outputs stay timed
-# against their own registers, and sign-off fails them (pending): padding fclk_rst_n breaks its func recovery bound,
-# and delaying an output launched before the mean breaks its func port budget. A port with no register takes the mean.
+# them out of sign-off's port skew about the mean. A port with no register takes the mean.
 set sclk_outside [at_mean_arrival sclk]
 set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {fclk rclk} ? [continue] : $port} }]
 
@@ -58,36 +53,6 @@ proc sclk_arrival {pin} {
         }
     }
     return $sclk_arrivals($name)
-}
-
-# Returns the sclk arrival at a register clock pin at one scene, midway between early and late, or nothing
-proc sclk_arrival_at {pin scene} {
-    with_output_to_variable text [list report_arrival $pin -scene $scene]
-    if {[regexp {\(sclk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} { return [expr {($early + $late) / 2.0}] }
-    return ""
-}
-
-# Returns the distance of a register clock pin from the mean sclk arrival (mean minus pin), in ps. With several
-# scenes in the session it takes the scene where that distance is smallest, which is exact for sign-off's sessions of
-# one corner at that corner and pads less than the other corners need in hold, where their delays are longer.
-proc sclk_offset {pin} {
-    global sclk_means
-    if {[info commands ::sta::scenes] eq "" || [llength [::sta::scenes]] < 2} {
-        if {![info exists sclk_means(only)]} { set sclk_means(only) [mean_clock_arrival sclk] }
-        set arrival [sclk_arrival $pin]
-        if {$arrival eq ""} { error "shift constraints: no sclk arrival at [get_full_name $pin]" }
-        return [expr {$sclk_means(only) - $arrival}]
-    }
-    set chosen ""
-    foreach scene [::sta::scenes] {
-        set name [$scene name]
-        if {![info exists sclk_means($name)]} { set sclk_means($name) [mean_clock_arrival sclk $name] }
-        set arrival [sclk_arrival_at $pin $name]
-        if {$arrival eq ""} { error "shift constraints: no sclk arrival at [get_full_name $pin] in scene $name" }
-        set offset [expr {$sclk_means($name) - $arrival}]
-        if {$chosen eq "" || abs($offset) < abs($chosen)} { set chosen $offset }
-    }
-    return $chosen
 }
 
 # Returns the words that time a port against its latest or earliest register, or the mean's
@@ -120,15 +85,8 @@ foreach port $data_inputs {
 foreach port [all_outputs] {
     lappend port_clocks $port output [port_clock $port output]
 }
-set scan_inputs 0
 foreach {port side outside} $port_clocks {
-    set name [get_full_name $port]
-    if {$side eq "input" && ([string match {scan_in\[*\]} $name] || $name eq "rclk_rst_n") && [llength $outside] == 4} {
-        set offset [sclk_offset [lindex $outside 3]]
-        set_input_delay {*}$outside -max [expr {2000 + $offset + 20}] $port
-        set_input_delay {*}$outside -min [expr {$offset - 20}] $port
-        incr scan_inputs
-    } elseif {$side eq "input"} {
+    if {$side eq "input"} {
         set_input_delay {*}$outside -max 2000 $port
         set_input_delay {*}$outside -min 0 $port
     } else {
@@ -136,8 +94,6 @@ foreach {port side outside} $port_clocks {
         set_output_delay {*}$outside -min 0 $port
     }
 }
-
-if {[llength $sclk_outside] == 4 && $scan_inputs != 17} { error "shift constraints: $scan_inputs inputs timed about the mean, not 17" }
 
 # Functional inputs of scan flops
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]

@@ -204,7 +204,7 @@ bench:
 # Sign-off: the layout from this checkout to GDS, the whole sign-off run, and the project's own checks of the targets
 # that it doesn't measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CHECKS := check-offsets floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
+SIGNOFF_CHECKS := check-offsets check-pin-order floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
                   check-slvt-share check-hold-share check-ir-shift
 SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=capture_hold OFFSET_STAGE=capture_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
 # Cores for the sign-off run: its DRC windows, timing corners and netlist simulations run side by side

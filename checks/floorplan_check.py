@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan as placement starts, for its utilization")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--pin-order", help="the committed north pin order")
     parser.add_argument("--only", action="append", help="run only this check; may be repeated")
     args = parser.parse_args()
 
@@ -138,7 +139,7 @@ def main():
     print(f"Reading {args.placed}")
     layout = Layout(args.placed)
     failures = []
-    checks = ["utilization", "aspect", "halos", "pins", "macros", "layers", "chains"]
+    checks = ["utilization", "aspect", "halos", "pins", "pin-order", "macros", "layers", "chains"]
     chosen = args.only or checks
     for name in chosen:
         if name not in checks:
@@ -257,6 +258,41 @@ def main():
                 if pin["place"] and edge_of(pin["place"], die) != side:
                     problems.append(f"{name} is on the {edge_of(pin['place'], die)} edge, not {side}")
         report("pins", problems, f"{len(signal_pins)} signal pins, ports west to east: {' '.join(port for port, _, _ in spans)}")
+
+    # Every north pin exactly where the pin order puts it
+    if "pin-order" in chosen:
+        problems = []
+        listed = []
+        if not args.pin_order:
+            problems.append("no pin order given")
+        else:
+            with open(args.pin_order) as handle:
+                lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+            if not lines or lines[0] != "port,channel,signal,bit,direction,layer,x_um":
+                problems.append(f"{args.pin_order} has no header line")
+                lines = lines[:1]
+            for line in lines[1:]:
+                fields = line.split(",")
+                if len(fields) != 7:
+                    problems.append(f"unreadable line in the pin order: {line}")
+                    continue
+                port, _, signal, bit, _, layer, x = fields
+                name = f"{port}_{signal}[{bit}]" if bit else f"{port}_{signal}"
+                listed.append(name)
+                pin = layout.pins.get(name)
+                if pin is None or pin["place"] is None:
+                    problems.append(f"{name} is not placed")
+                    continue
+                if pin["layer"] != layer:
+                    problems.append(f"{name} is on {pin['layer']}, not {layer}")
+                if abs(pin["place"][0] - float(x)) > 0.0005 or abs(pin["place"][1] - die[3]) > 0.1:
+                    problems.append(f"{name} is at ({pin['place'][0]:.3f} {pin['place'][1]:.3f}), not at x {x} on the north edge")
+            north = [name for name, pin in layout.pins.items()
+                     if not pin["special"] and pin["place"] and edge_of(pin["place"], die) == "north"]
+            problems.extend(f"{name} is on the north edge but not in the pin order" for name in sorted(set(north) - set(listed)))
+            if not listed:
+                problems.append("the pin order lists no pins")
+        report("pin-order", problems, f"{len(listed)} north pins at their places in the pin order")
 
     # Macro orientation and the macro band
     if "macros" in chosen:

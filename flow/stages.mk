@@ -8,12 +8,27 @@ STAGE_ENV = BUILD_DIR='$(abspath $(BUILD))' NETLIST='$(abspath $(SYNTH_NETLIST))
             SDC_FILE='$(abspath $(SYNTH_DIR)/$(TOP)_func.sdc)' THREADS='$(THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)'
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).def
+PIN_ORDER := flow/pins/$(TOP)_north_pins.csv
+# Die width of the frozen netlist's outline, which the pin order is laid out on
+PIN_ORDER_DIE_WIDTH := 262.224
+PIN_ORDER_COMMAND = python3 $(FLOW_SCRIPTS)/pin_order.py doc/interface.rst --settings $(FLOW_SETTINGS) \
+                    --die-width $(PIN_ORDER_DIE_WIDTH)
 SCAN_DB := $(BUILD)/scan/$(TOP).def
 PDN_DB := $(BUILD)/pdn/$(TOP).def
 PLACE_DB := $(BUILD)/place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
-.PHONY: floorplan scan pdn place floorplan-check floorplan-check-case picture ir-estimate
+.PHONY: floorplan scan pdn place floorplan-check floorplan-check-case picture ir-estimate pin-order check-pin-order
+
+# North pin order, from the interface document's port tables
+pin-order:
+	$(PIN_ORDER_COMMAND) --out $(PIN_ORDER)
+
+# Fails while the committed pin order differs from what the tables give
+check-pin-order:
+	@mkdir -p $(BUILD)/floorplan
+	$(PIN_ORDER_COMMAND) --out $(BUILD)/floorplan/pin_order.csv
+	diff $(PIN_ORDER) $(BUILD)/floorplan/pin_order.csv && echo "check-pin-order: the committed pin order is current"
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -35,7 +50,7 @@ $(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha256
 endef
 
 $(eval $(call stage,floorplan,$(FLOW_SCRIPTS)/floorplan.tcl,$(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl \
-    $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/macro_check.tcl))
+    $(FLOW_SCRIPTS)/pins.tcl $(PIN_ORDER) $(FLOW_SCRIPTS)/macro_check.tcl))
 $(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,$(FLOORPLAN_DB) $(FLOW_SCRIPTS)/scan_swap.tcl))
 $(eval $(call stage,pdn,$(FLOW_SCRIPTS)/pdn.tcl,$(SCAN_DB) $(FLOW_SCRIPTS)/pdn.tcl))
 $(eval $(call stage,place,$(FLOW_SCRIPTS)/place.tcl,$(PDN_DB) $(SYNTH_DIR)/$(TOP)_func.sdc $(FLOW_SCRIPTS)/place.tcl \
@@ -45,17 +60,20 @@ $(PLACED_NETLIST): $(PLACE_DB)
 $(SYNTH_DIR)/$(TOP)_func.sdc: $(SYNTH_NETLIST)
 
 # Floorplan and scan targets of the placed layout
-FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings $(FLOW_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings $(FLOW_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef --pin-order $(PIN_ORDER)
 
 floorplan-check: $(BUILD)/place/floorplan_check.txt
 
-$(BUILD)/place/floorplan_check.txt: $(PLACE_DB) $(SCAN_DB) checks/floorplan_check.py $(FLOW_SETTINGS)
+$(BUILD)/place/floorplan_check.txt: $(PLACE_DB) $(SCAN_DB) checks/floorplan_check.py $(FLOW_SETTINGS) $(PIN_ORDER)
 	$(FLOORPLAN_CHECK) --floorplan $(SCAN_DB) $(PLACE_DB) | tee $@.new
 	mv $@.new $@
 
-# Shows the floorplan check failing on a cut-down layout with one AXI pin moved to the south edge
-floorplan-check-case:
+# Shows the floorplan check failing on a cut-down layout with one AXI pin moved to the south edge, and on the placed
+# layout with two north pins swapped
+floorplan-check-case: $(PLACE_DB)
 	! $(FLOORPLAN_CHECK) --only pins tests/cases/floorplan_pin_south.def
+	python3 tests/cases/swap_north_pins.py $(PLACE_DB) 'ddr_wdata[3]' 'ddr_wdata[4]' $(BUILD)/place/pins_swapped.def
+	! $(FLOORPLAN_CHECK) --only pin-order $(BUILD)/place/pins_swapped.def
 
 # Picture of the placed layout, and a 600-pixel copy
 picture: $(BUILD)/place/layout.png

@@ -8,28 +8,45 @@ proc port_names {patterns} {
     lsort -dictionary -unique $names
 }
 
-set die [[ord::get_db_block] getDieArea]
-set die_width [expr {([$die xMax] - [$die xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set slot [expr {$die_width / [llength $port_order]}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
 set constrained {}
 
-# Give each AXI port its slot on the north edge, each channel a stretch of it in proportion to its pins
-foreach port $port_order {
-    set channels {}
-    foreach channel $channel_order {
-        dict set channels $channel [port_names ${port}_${channel}*]
+# Read the north pin order
+set order_file [file join $root flow pins ${design}_north_pins.csv]
+set handle [open $order_file]
+set north_pins {}
+while {[gets $handle line] >= 0} {
+    if {[regexp {^# die_width_um ([0-9.]+)} $line -> width] && abs($width - $die_width) > 0.0005} {
+        fail_check [format "the pin order is for a die %.3f um wide, this die is %.3f um" $width $die_width]
     }
-    set total [tcl::mathop::+ {*}[lmap {channel names} $channels {llength $names}]]
-    if {$total == 0} { fail_check "no pins for port $port" }
-    set left [expr {[lsearch $port_order $port] * $slot}]
-    dict for {channel names} $channels {
-        set right [expr {$left + $slot * [llength $names] / $total}]
-        set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $left $right]
-        puts [format "  %-10s %-3s %4d pins, x %.2f to %.2f um" $port $channel [llength $names] $left $right]
-        lappend constrained {*}$names
-        set left $right
-    }
+    if {[string match #* $line] || [string match port,* $line]} continue
+    lassign [split $line ,] port channel signal bit direction layer x
+    lappend north_pins [expr {$bit eq "" ? "${port}_$signal" : "${port}_$signal\[$bit\]"}] $layer $x
 }
+close $handle
+if {![info exists width]} { fail_check "$order_file gives no die width" }
+
+# Place every north pin on its own track
+set pin_sizes {M5 {0.024 0.084} M7 {0.032 0.070}}
+foreach layer [dict keys $pin_sizes] {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count step
+    dict set tracks $layer [list [expr {$origin / double($dbu)}] [expr {$step / double($dbu)}]]
+}
+foreach {name layer x} $north_pins {
+    if {![llength [get_ports -quiet $name]]} { fail_check "pin order names $name, which the netlist lacks" }
+    lassign [dict get $tracks $layer] origin step
+    set steps [expr {($x - $origin) / $step}]
+    if {abs($steps - round($steps)) > 0.001} { fail_check "$name at x $x um is off the $layer tracks" }
+    place_pin -pin_name $name -layer $layer -location [list $x $die_top] -pin_size [dict get $pin_sizes $layer] \
+        -force_to_die_boundary
+    lappend constrained $name
+}
+puts "Placed [expr {[llength $north_pins] / 3}] north pins from $order_file"
 
 # Put the fault and ring ports on the west edge
 set west [port_names $west_ports]

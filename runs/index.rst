@@ -386,6 +386,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 
      - 
+   * - S3
+     - 25f5662
+     - synthesis of the frozen RTL with every module kept, in a scratch folder, for the cells by unit: 104,108 cells, 25,524 registers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 104,108
+     - :doc:`s3_cells_by_unit`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

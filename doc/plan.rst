@@ -7,7 +7,10 @@ application-domain bridge reach the LPDDR5X controller and the system SRAM
 through it, at 1.0 GHz in ASAP7. All logic except the twelve SRAM macros and the
 ECC codecs is built twice. The main copy drives the ports, a shadow copy repeats
 its work one cycle later, and two checkers compare the copies every cycle. The
-block is one flat level, ``teslin_xbar``, of about 50,000 placed cells.
+block is one flat level, ``teslin_xbar``, of 122,974 standard cells and 12
+macros after routing and both hold stages (run F9). The specification's
+estimate of about 50,000 placed cells is missed, for the reasons that the Size
+section gives.
 
 What the block shows at its ports and registers is given in the interface
 document (Teslin-XBAR interface). This plan gives how it is built, and derives
@@ -247,12 +250,13 @@ skew in ``func`` and ``capture``. The project's fclk skew check still measures
 every register against its own bar of 80 ps, and run F6, made before the list,
 found every port register within 18 ps of the mean in both modes.
 
-Sign-off reads the port windows of the test modes against the mean arrival, as
-the locked limits state. Against the mean, an output launched by group 0 changes
-up to 1.24 ns early at SS, and hold delay on that path would break the same
-port's budget in ``func``. An input that reaches group 3 arrives up to 1.24 ns
-late; those inputs are ``scan_in`` and the two resets, which the shift hold stage
-could pad. Both windows stay open items.
+The locked limits read the shift port window of 0 to 2 ns against the clock
+pin of each port's own register, as the shift constraints time it, and the
+capture window against the mean arrival, since capture is not staggered. Run F9
+read both test modes against the mean, and there an output launched by group 0
+changed up to 1.24 ns early at SS, which no hold delay could mend without
+breaking the same port's budget in ``func``. The integration notes list each
+scan and test port with its group and its offset from the mean.
 
 Port buffers and hold in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,38 +282,142 @@ Floorplan and power
 Size
 ~~~~
 
-The plan's first estimate is about 17,000 registers at 0.36 um2 each with scan
-(SDFHx1 is 1.35 by 0.27 um), 6,200 um2, and about 4,300 um2 of logic. The macros
-cover 4,354 um2 (eight of 8.36 by 33.6 um, two of 16.72 by 42 um and two of 8.36
-by 42 um). At 53% utilization the core is then about 14,850 / 0.53 = 28,000 um2,
-which at 1.6:1 is about 212 by 132 um. The final figures come from the
-synthesized netlist and are given in the results table of the README.
+The specification estimates the block at about 50,000 placed cells. The plan's
+first estimate was 57,000 cells at synthesis with eight firewall regions, or
+about 17,000 registers at 0.36 um2 each with scan (SDFHx1 is 1.35 by 0.27 um) and
+about 4,300 um2 of logic, which with the 4,354 um2 of macros gave a core of about
+28,000 um2 at 53%. The first synthesis gave 112,507 cells at eight regions (run
+S1) and 101,403 at four (run S2), about twice that. ``FW_REGIONS`` is therefore
+4, the smallest value that the specification allows. Even so the block misses
+the specification's estimate, and it is built at the size below. The
+floorplan script sizes the core from the synthesized cell area, 19,695 um2 with
+the macros (run F9), at 53%.
 
-The first synthesis gave 112,507 cells at eight firewall regions and 101,403 at
-four, about twice the plan's estimate. ``FW_REGIONS`` is therefore 4, the value
-that the specification allows nearest the planned size. At four regions the cell
-area at synthesis is 19,672 um2 with the macros, and the floorplan script sizes
-the core from it at 53%.
-
-.. list-table:: Sizes as built at the RTL freeze (run F1)
+.. list-table:: Size as built, stage by stage
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - ``FW_REGIONS``
+   * - Stage
+     - Standard cells
+     - Added
+     - Run
+   * - Synthesis, 25,524 registers and 12 macros
+     - 101,911
+     - 
+     - F9
+   * - Placement, with port buffers and the repairs' buffers
+     - 115,842
+     - 13,931
+     - F8
+   * - Clock trees and the functional hold repair (4,887 hold buffers)
+     - 121,456
+     - 5,614
+     - F8
+   * - Routing
+     - 121,581
+     - 125
+     - F8
+   * - Shift and capture hold stages (1,393 hold buffers)
+     - 122,974
+     - 1,393
+     - F9
+
+Fill, decap and tap cells are not counted. The die is 262.2 by 164.2 um and
+the core 255.3 by 159.8 um, and the utilization is 53.53% as placement starts
+(runs F8 and F9).
+
+The split by unit comes from a synthesis of the frozen RTL with every module
+kept and logic optimized across their borders (run S3). It counts 104,108
+standard cells, 2.2% more than the flat synthesis that the layout takes, and
+the same 25,524 registers.
+
+.. list-table:: Cells by unit at synthesis (run S3)
+   :header-rows: 1
+
+   * - Unit
+     - Plan's estimate
+     - Cells
+     - Registers
+   * - Port stages (skid buffers), both copies
+     - 8,000
+     - 11,010
+     - 4,296
+   * - Firewalls, both copies
+     - 16,000 at 8 regions, 8,000 at 4
+     - 8,014
+     - 1,264
+   * - Trackers, regulators, arbiters and target units, both copies
+     - 16,000
+     - 33,292
+     - 9,284
+   * - Write paths with their W FIFOs, both copies
+     - 
+     - 10,618
+     - 3,004
+   * - Logic between the units of each copy, chiefly inverters (8,984)
+     - 
+     - 14,636
      - 4
-   * - Cells at synthesis
-     - 101,911, of which 25,524 flip-flops
-   * - Placed cells
-     - 116,011
-   * - Cells after routing and the shift hold repair
-     - 121,713 (fill, decap and tap cells aside)
-   * - Die
-     - 262.2 by 164.2 um
-   * - Core
-     - 255.3 by 159.8 um
-   * - Utilization as placement starts
-     - 53.5%
+   * - Configuration registers and read-back, both copies
+     - 6,000
+     - 9,252
+     - 2,802
+   * - Lag stages, injection mask, checkers, ECC codecs, ring nodes and
+       synchronizers
+     - 11,000
+     - 17,286
+     - 4,870
+   * - Total
+     - 57,000
+     - 104,108
+     - 25,524
+
+Only the firewalls came out at their estimate. The excess elsewhere has the
+causes below. The figures of F9 are counted on its synthesized netlist.
+
+.. list-table:: Causes of the excess
+   :header-rows: 1
+
+   * - Cause
+     - Figure
+     - Run
+   * - Inverters behind the scan flip-flops. The only ASAP7 flip-flops with a
+       scan twin (DFFHQN and SDFH) have an inverted output, and every register
+       keeps its own polarity because sign-off's RTL check pairs registers by
+       name and value.
+     - 13,176 of the 21,375 inverters sit directly behind a flip-flop output
+     - F9
+   * - Resets on every data register of the copies. A register that reaches the compared
+       vector must be reset, or the copies differ after power-up and the
+       checkers raise a false mismatch.
+     - 22,124 of the 25,524 registers have a synchronous reset. The 2,775 of
+       them without an enable take a gate of their own ahead of D.
+     - F9
+   * - Eight-beat W FIFOs, one per target in each copy
+     - 3,004 registers in the write paths, 10,618 cells
+     - S1, S3
+   * - Skid buffers on every input channel and on the targets' R and B
+       channels, each with an output and a skid register
+     - 4,296 registers, 11,010 cells
+     - S3
+   * - Lag stages, which delay the shadow's inputs and the main copy's
+       compared outputs by one cycle
+     - 2,945 registers
+     - S1, F9
+   * - Injection mask, a registered one-hot word over the compared vector
+     - 1,393 registers
+     - S1, F9
+   * - Port buffers, the repairs' buffers, the clock trees and the hold buffers
+     - 21,063 cells between synthesis and the final layout, of which 6,301
+       are hold buffers
+     - F8, F9
+
+Most of the excess is kept by the kit, by lockstep or by the function. The
+recoverable excess is about 7,000 cells (an estimate): about half of the skid
+buffers' 11,010 cells, by merging each buffer's output register with the
+pipeline register behind it, and the 1,393 registers of the injection mask, by decoding the
+injected bit at its XOR gates. Taking the reset off storage that reaches a
+compared output only behind its valid bit saves up to 2,775 more gates. This
+is an area recovery job after release 1.0, and no function is cut before it.
 
 Bands
 ~~~~~
@@ -399,31 +507,6 @@ need 50 ps of hold at every corner and about 900 of them carry timing, so their
 launching registers are placed and clocked to keep hold buffering small. SLVT
 cells are kept under 28% of the cell count, and hold buffers under 8% of the cell
 area.
-
-Cells
-~~~~~
-
-.. list-table:: Cell estimate at synthesis
-   :header-rows: 1
-
-   * - Part
-     - Cells
-   * - Port stages, both copies
-     - 8,000
-   * - Firewalls at 8 regions, both copies
-     - 16,000 (about 2,000 for each region added or removed)
-   * - Trackers, regulators, arbiters and switches, both copies
-     - 16,000
-   * - Configuration registers and read-back, both copies
-     - 6,000
-   * - Lag stages, checkers, ECC codecs and ring nodes
-     - 11,000
-   * - Total
-     - 57,000
-
-Scan adds no cells, while the clock tree and repair add about 10%. The first
-synthesis decides ``FW_REGIONS`` between 4 and 16, to come nearest 50,000 placed
-cells.
 
 Verification and sign-off
 -------------------------

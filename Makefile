@@ -87,6 +87,13 @@ floorplan place cts route final:
 endif
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 
+# Picture of the cell classes, the generated tables of the documents, and the views for chip integration
+include flow/picture.mk
+include flow/docs.mk
+include flow/handoff.mk
+include flow/shift_current.mk
+include flow/results.mk
+
 # Equivalence with the RTL, of the placed netlist (equiv) and of the synthesized one (equiv-synth)
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -205,7 +212,7 @@ bench:
 # that it doesn't measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CHECKS := check-offsets check-pin-order floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
-                  check-slvt-share check-hold-share check-ir-shift
+                  check-slvt-share check-hold-share check-ir-shift check-views
 SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=capture_hold OFFSET_STAGE=capture_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
 # Cores for the sign-off run: its DRC windows, timing corners and netlist simulations run side by side
 SIGNOFF_JOBS ?= 12

@@ -186,6 +186,51 @@ while {[set gap [expr {$fclk_latency - [mean_latency rclk slow]}]] > 15} {
 }
 puts [format "rclk tree delayed by %d buffers to %.1f ps from fclk's mean at the slow corner" $delay_buffers $gap]
 
+# Lift a macro clock gate by a tree level while its macros are clocked over 15 ps after the fclk mean
+# The gate and its buffer can take up to 60 ps more than the two tree levels that they skip, and the placement
+# estimate here reads such a branch up to 40 ps early against extraction (the first layouts of run F10: 22 ps late
+# here, 64 ps late extracted, 83.7 ps of fclk skew). Only buffers are climbed, to keep the clock's polarity.
+proc macro_latency {gate corner} {
+    set total 0.0
+    set count 0
+    set macro_pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getInst] isBlock]} {
+                lappend macro_pins $iterm
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    foreach iterm $macro_pins {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(fclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {!$count} { fail_check "no macro clock pin behind [$gate getName] has an fclk arrival" }
+    expr {$total / $count}
+}
+set fclk_latency [mean_latency fclk slow]
+foreach gate $macro_gates {
+    for {set lifts 0} {$lifts < 2} {incr lifts} {
+        set late [expr {[macro_latency $gate slow] - $fclk_latency}]
+        set source [driver [[$gate findITerm CLK] getNet]]
+        if {$late <= 15 || $source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} break
+        set above [[$source findITerm A] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $above
+        estimate_parasitics -placement
+    }
+    puts [format "  %s: macros %.1f ps from the fclk mean after %d lifts" [$gate getName] \
+        [expr {[macro_latency $gate slow] - $fclk_latency}] $lifts]
+}
+
 # Rebuild the copy regions, and give the clock cells the region that they stand in
 foreach entry $lifted_regions {
     lassign $entry name type group_name boxes members

@@ -101,7 +101,8 @@ GROUTE_DB := $(BUILD)/groute/$(TOP).def
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 
-$(eval $(call stage,cts,$(FLOW_SCRIPTS)/cts.tcl,$(PLACE_DB) $(SYNTH_DIR)/$(TOP)_func.sdc $(FLOW_SCRIPTS)/cts.tcl))
+$(eval $(call stage,cts,$(FLOW_SCRIPTS)/cts.tcl,$(PLACE_DB) $(SYNTH_DIR)/$(TOP)_func.sdc $(FLOW_SCRIPTS)/cts.tcl \
+    $(FLOW_SCRIPTS)/shift_groups.tcl))
 $(eval $(call stage,groute,$(FLOW_SCRIPTS)/global_route.tcl,$(CTS_DB) $(SYNTH_DIR)/$(TOP)_func.sdc \
     $(FLOW_SCRIPTS)/global_route.tcl))
 

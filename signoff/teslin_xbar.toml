@@ -75,3 +75,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and their chains are added after the floorplan; scan_out is tied low in the RTL"
+
+# Faults of the design's own hazards, tried at a release
+# The first one's build runs the clock-tree stage again with the patched group script, from the placed stage that
+# it names as needs, since the copy leaves larger built files behind.
+[[fault]]
+name = "shift_groups_one_tap"
+patch = "tests/faults/shift_groups_one_tap.patch"
+build = "rm -f build/cts/inputs.sha256 && make cts"
+needs = ["build/synth/teslin_xbar.v", "build/floorplan/teslin_xbar.def", "build/scan/teslin_xbar.def",
+         "build/pdn/teslin_xbar.def", "build/place/teslin_xbar.def", "build/place/teslin_xbar.odb",
+         "build/place/scan_chains.tsv"]
+command = "make shift-offsets"
+says = "shift group offsets are outside"
+release = true
+
+[[fault]]
+name = "lockstep_bit_masked"
+patch = "tests/faults/lockstep_bit_masked.patch"
+fails = "bench:run/test=lockstep"
+release = true
+
+[[fault]]
+name = "synchronizer_one_stage"
+patch = "tests/faults/synchronizer_one_stage.patch"
+build = "make scan && mkdir -p build/final && cp build/scan/teslin_xbar.def build/final/teslin_xbar.def"
+fails = "crossings:synchroniser/u_ring_main.cfg_req"
+release = true

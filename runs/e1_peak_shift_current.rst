@@ -188,6 +188,25 @@ What the estimate leaves out
 * The package and grid: the figures are the current drawn by the cells, before
   any decoupling or the grid's own charge smooths it.
 
+On the final layout
+-------------------
+
+``make shift-current`` ran again on ``build/`` at commit d30f379, on the layout
+of the release run R1 (commit 7cb9eac, with the exact north pin order and the
+lifted macro clock gates), in about 70 s. The figures moved by under 1.5%.
+
+.. code-block:: text
+
+   corner rail  staggered mA  at ps  aligned mA  at ps  ratio  charge pC
+   slow   VDD           59.2    400       186.2   1650  0.318      84.08
+   slow   VSS           63.8    400       196.6   1650  0.325      72.80
+   fast   VDD          155.8    200       489.2    950  0.318     111.78
+   fast   VSS          160.3    200       495.4    950  0.324      96.38
+
+Run it with the thread count that built the layout (the default). Another count
+changes the stages' stamps, and make then places and routes the design again
+before the estimate.
+
 Failing cases
 -------------
 

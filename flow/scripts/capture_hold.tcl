@@ -56,6 +56,11 @@ set before [report_capture before]
 
 # Pad the misses and route the changes, with the fill taken out to make room
 # The margin leaves room for the few picoseconds by which sign-off, one corner at a time, may read a path worse.
+# Port paths are left as they are: this session reads them about 60 ps short (above), and a buffer on a port path
+# delays the same path in func, where the port budgets leave it little. Two buffers on bridge_wvalid took func setup
+# at SS from +13 ps after routing to about -55 ps on the layout with the exact north pin order.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 remove_fillers
 repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" -hold_margin 10
 set after [report_capture after]

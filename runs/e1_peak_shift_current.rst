@@ -191,17 +191,18 @@ What the estimate leaves out
 On the final layout
 -------------------
 
-``make shift-current`` ran again on ``build/`` at commit d30f379, on the layout
-of the release run R1 (commit 7cb9eac, with the exact north pin order and the
-lifted macro clock gates), in about 70 s. The figures moved by under 1.5%.
+``make shift-current`` ran again on ``build/`` at commit 1d5b6ad, on the layout
+with the exact north pin order, the lifted macro clock gates and the capture
+hold repair kept off the port paths, in about 70 s. The figures moved by under
+1.5%.
 
 .. code-block:: text
 
    corner rail  staggered mA  at ps  aligned mA  at ps  ratio  charge pC
-   slow   VDD           59.2    400       186.2   1650  0.318      84.08
-   slow   VSS           63.8    400       196.6   1650  0.325      72.80
-   fast   VDD          155.8    200       489.2    950  0.318     111.78
-   fast   VSS          160.3    200       495.4    950  0.324      96.38
+   slow   VDD           59.1    400       186.0   1650  0.318      84.03
+   slow   VSS           63.8    400       196.5   1650  0.325      72.76
+   fast   VDD          155.5    200       488.7    950  0.318     111.72
+   fast   VSS          160.1    200       494.9    950  0.324      96.33
 
 Run it with the thread count that built the layout (the default). Another count
 changes the stages' stamps, and make then places and routes the design again

@@ -41,3 +41,22 @@ results-tables-case:
 	test ! -e $(RESULTS_CASE_DIR)/without_item.rst -a ! -e $(RESULTS_CASE_DIR)/without_vss.rst \
 	  -a ! -e $(RESULTS_CASE_DIR)/blank_vdd.rst
 	@echo "results-tables-case: the generator failed on each damaged input and wrote no table"
+
+# Share of the die's DRC windows that the deck has run on, over the output folders of several drc runs (other seeds)
+DRC_RUNS ?= $(BUILD)/signoff/$(TOP)
+DRC_COVERAGE = $(PYTHON_EXE) checks/drc_coverage.py
+DRC_CASE_DIR = $(BUILD)/checks/drc_coverage_case
+
+.PHONY: drc-coverage drc-coverage-case
+
+drc-coverage:
+	$(DRC_COVERAGE) $(DRC_RUNS)
+
+# Shows the count failing on a run folder with one window's layout taken out
+drc-coverage-case:
+	@rm -rf $(DRC_CASE_DIR)
+	@mkdir -p $(DRC_CASE_DIR)/drc
+	cp $(firstword $(DRC_RUNS))/report.json $(DRC_CASE_DIR)/
+	cp $(firstword $(DRC_RUNS))/drc/window*.gds $(DRC_CASE_DIR)/drc/
+	rm $(DRC_CASE_DIR)/drc/window0.gds
+	! $(DRC_COVERAGE) $(DRC_CASE_DIR)

@@ -61,6 +61,11 @@ set before [report_capture before]
 # at SS from +13 ps after routing to about -55 ps on the layout with the exact north pin order.
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
+
+# Mend slew against 280 ps, 40 ps under the libraries' limit, in the same repair
+# Sign-off's timing on the written parasitics read the scan_in[11] port buffer's wire to its chain's first register
+# at 337.5 ps against 320 at SS (run R1), where this session's extraction read it under the limit.
+set_max_transition 280 [current_design]
 remove_fillers
 repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" -hold_margin 10
 set after [report_capture after]

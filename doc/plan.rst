@@ -7,8 +7,8 @@ application-domain bridge reach the LPDDR5X controller and the system SRAM
 through it, at 1.0 GHz in ASAP7. All logic except the twelve SRAM macros and the
 ECC codecs is built twice. The main copy drives the ports, a shadow copy repeats
 its work one cycle later, and two checkers compare the copies every cycle. The
-block is one flat level, ``teslin_xbar``, of 122,974 standard cells and 12
-macros after routing and both hold stages (run F9). The specification's
+block is one flat level, ``teslin_xbar``, of 123,054 standard cells and 12
+macros after routing and both hold stages (run F11). The specification's
 estimate of about 50,000 placed cells is missed, for the reasons that the Size
 section gives.
 
@@ -303,23 +303,28 @@ the macros (run F9), at 53%.
    * - Synthesis, 25,524 registers and 12 macros
      - 101,911
      - 
-     - F9
+     - F9 to F11
    * - Placement, with port buffers and the repairs' buffers
-     - 115,842
-     - 13,931
-     - F8
-   * - Clock trees and the functional hold repair (4,887 hold buffers)
-     - 121,456
-     - 5,614
-     - F8
-   * - Routing
-     - 121,581
-     - 125
-     - F8
-   * - Shift and capture hold stages (1,393 hold buffers)
-     - 122,974
-     - 1,393
-     - F9
+     - 115,790
+     - 13,879
+     - F10, F11
+   * - Clock trees and the functional hold repair (4,899 hold buffers)
+     - 121,403
+     - 5,613
+     - F10, F11
+   * - Routing and its repairs
+     - 121,785
+     - 382
+     - F10, F11
+   * - Shift hold stage (385 and 108 hold buffers)
+     - 122,263
+     - 478
+     - F10, F11
+   * - Capture hold stage (769 hold buffers with the port paths left out,
+       and 22 buffers and 16 resized cells against a slew of 280 ps)
+     - 123,054
+     - 791
+     - F11
 
 Fill, decap and tap cells are not counted. The die is 262.2 by 164.2 um and
 the core 255.3 by 159.8 um, and the utilization is 53.53% as placement starts

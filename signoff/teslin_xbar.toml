@@ -99,6 +99,6 @@ release = true
 [[fault]]
 name = "synchronizer_one_stage"
 patch = "tests/faults/synchronizer_one_stage.patch"
-build = "make scan && mkdir -p build/final && cp build/scan/teslin_xbar.def build/final/teslin_xbar.def"
+build = "PIN_ORDER_OTHER_DIE=1 make scan && mkdir -p build/final && cp build/scan/teslin_xbar.def build/final/teslin_xbar.def"
 fails = "crossings:synchroniser/u_ring_main.cfg_req"
 release = true

@@ -21,7 +21,13 @@ set handle [open $order_file]
 set north_pins {}
 while {[gets $handle line] >= 0} {
     if {[regexp {^# die_width_um ([0-9.]+)} $line -> width] && abs($width - $die_width) > 0.0005} {
-        fail_check [format "the pin order is for a die %.3f um wide, this die is %.3f um" $width $die_width]
+        set message [format "the pin order is for a die %.3f um wide, this die is %.3f um" $width $die_width]
+        # A trial netlist (another parameter, a planted fault) gets another die, on which the order still places
+        if {[info exists ::env(PIN_ORDER_OTHER_DIE)] && $::env(PIN_ORDER_OTHER_DIE) eq "1"} {
+            puts "WARNING: $message; placing the pins of the order all the same"
+        } else {
+            fail_check $message
+        }
     }
     if {[string match #* $line] || [string match port,* $line]} continue
     lassign [split $line ,] port channel signal bit direction layer x
@@ -42,6 +48,7 @@ foreach {name layer x} $north_pins {
     lassign [dict get $tracks $layer] origin step
     set steps [expr {($x - $origin) / $step}]
     if {abs($steps - round($steps)) > 0.001} { fail_check "$name at x $x um is off the $layer tracks" }
+    if {$x > $die_width} { fail_check "$name at x $x um lies beyond the die" }
     place_pin -pin_name $name -layer $layer -location [list $x $die_top] -pin_size [dict get $pin_sizes $layer] \
         -force_to_die_boundary
     lappend constrained $name

@@ -55,9 +55,18 @@ failing on a folder with one window's layout taken out).
      - 300 (65.4%)
 
 Release run R2 ran the deck on its own draw of 92 windows of the same layout
-and passed (97,981 markers in 14 of the stock blocks' rules, not judged), so
-every draw has passed: seven draws in all.
+and passed (97,981 markers in 14 of the stock blocks' rules, not judged). With
+it, the seven draws cover 320 of the 459 windows (69.7% of the die), and every
+one passed:
+
+.. code-block:: text
+
+   make drc-coverage DRC_RUNS="build/signoff_release build/drc_seed1 ... build/drc_seed6"
+   drc coverage: build/signoff_release: 92 windows, 92 new, 92 of 459 so far (20.0%)
+   drc coverage: build/drc_seed1: 92 windows, 72 new, 164 of 459 so far (35.7%)
+   ...
+   drc coverage: build/drc_seed6: 92 windows, 16 new, 320 of 459 so far (69.7%)
 
 No window of any draw broke a rule outside the classes that stock blocks break
-too. The remaining windows were not run. Seeds 1 and 2 drew the same windows
+too. The remaining 139 windows were not run. Seeds 1 and 2 drew the same windows
 on the layout before 0faf02e, so the draw follows the seed and not the layout.

@@ -396,6 +396,106 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 104,108
      - :doc:`s3_cells_by_unit`
+   * - E1
+     - 68158d8, 1d5b6ad
+     - estimate of the peak shift current of one sclk edge in 50 ps bins, staggered against aligned: 59.6 against 184.5 mA on VDD at SS on F9's layout; 59.1 against 186.0 mA on the layout of 1d5b6ad
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`e1_peak_shift_current`
+   * - C10
+     - 6e3343c
+     - CI from a clean clone with the new .ci/run (d30f379), on a loaded machine: 11 passed, 0 failed, 850 s (the old script on 25f5662: 1,771 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F10a
+     - fc2968c
+     - whole sign-off with --record beside a release run, two CI runs and the own checks: killed for lack of memory in its 20th minute, no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`f10_make_signoff`
+   * - R0
+     - 7cb9eac
+     - release run, stopped in its 42nd minute once a one-corner timing found func setup near -55 ps at SS (capture hold buffers on bridge_wvalid); no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`f10_make_signoff`
+   * - F10
+     - 1d5b6ad
+     - make signoff from a clean clone: layout rebuilt with the same DEF, netlist and SPEF as the working build; own checks all pass (fclk skew 68.9 ps at SS); its sign-off run stopped in its 12th minute for memory, R1 on the same layout in its place
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 123,040
+     - :doc:`f10_make_signoff`
+   * - R1
+     - 1d5b6ad
+     - release run, stopped in its 50th minute after electrical failed on one pin (337.5 ps against 320 at SS, the scan_in[11] buffer's wire); slack 66 of 66 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 123,040
+     - :doc:`r2_release`
+   * - F11
+     - 0faf02e
+     - make final from a clean clone (5 minutes, same DEF, netlist and SPEF as the working build) and make signoff-checks, all twelve pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 123,054
+     - :doc:`f10_make_signoff`
+   * - R2
+     - 0faf02e
+     - release run on F11's layout, -j 12, alone but for the own checks and D1: 27 pass; SIGNOFF FAIL on sdc (shift port windows read at the sclk pin edge), faults (one-stage synchronizer's build refused by the die-width check, mended in 3f0a62e) and record (excepted endpoints 25,886 against 25,862)
+     - +7.0
+     - 0
+     - +9.3
+     - 0
+     - DRC passed
+     - 123,054
+     - :doc:`r2_release`
+   * - T2
+     - 0faf02e
+     - probe in a scratch clone: shift ports timed at the sclk pin edge; the shift hold stage pads 1,387 buffers and meets shift hold, fclk_rst_n's func recovery bound misses by 3.54 ns at SS
+     - +3.0 (one corner)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`t2_shift_ports_at_pin`
+   * - D1
+     - 0faf02e
+     - drc alone with seeds 1 to 6 on F11's layout: every draw passes; with R2's, 320 of the die's 459 windows (69.7%)
+     - 
+     - 
+     - 
+     - 
+     - DRC passed
+     - 
+     - :doc:`d1_drc_coverage`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

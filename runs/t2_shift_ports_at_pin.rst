@@ -1,5 +1,5 @@
-T2: shift ports timed against the sclk pin edge
-===============================================
+T2 and T3: shift ports timed against the sclk pin edge
+======================================================
 
 Release run R2 read the locked shift window of 0 to 2 ns (``against = "pin"``)
 against the edge of ``sclk`` at the block's clock pin, with no clock latency,
@@ -49,8 +49,30 @@ The padding on ``fclk_rst_n`` breaks its func recovery bound, because its
 synchronizer lies in group 2 and takes ``sclk`` 1.98 ns after the pin edge at
 SS. ``rclk_rst_n``'s synchronizer lies in group 0 (0.36 ns) and keeps its bound.
 
-The next step is to take the fclk reset synchronizer into group 0 (0.29 ns at
-SS), where the padding it needs in shift is tens of picoseconds against 255 ps
-of func recovery slack, and to commit the port-referenced shift constraints
-with it. Neither is on main yet; the two sdc items stand in
+T3: the reset synchronizers on group 0
+--------------------------------------
+
+T3 went one step further in the same clone: the clock-tree stage hung both
+reset synchronizers on group 0's root (0.29 ns at SS), so that ``fclk_rst_n``
+would need tens of picoseconds of padding in shift against 255 ps of func
+recovery slack. The flow was run again from the clock-tree stage. The result is
+worse, and the idea is not ready:
+
+.. code-block:: text
+
+   Shift before: hold WNS -1645.5 ps ... at FF, hold WNS -2785.5 ps at SS
+   Inserted 1063, 116 and 96 hold buffers
+   Shift after: hold WNS -1791.4 ps, TNS -3572.3 ps at FF, hold WNS -3083.2 ps at SS
+     (scan_in[15] into group 3's fifo_data[265], scan_in[12] into group 3's txn_id[34])
+   func, one corner on the written parasitics:
+     u_fclk_reset into its bound: met
+     u_lockstep_checker1.group_mismatch[42]/SI: -3,367 ps at SS, -1,007 ps at FF
+
+The hold repair, which in T2 padded every scan input into its group, left two
+of them 1.8 ns short here, and put padding on a scan path that func then times
+3.4 ns late. Padding scan inputs by up to 2.7 ns through the generic hold
+repair is fragile. A sounder way, not tried yet, is to take each scan input
+through the taps of the delay line that clocks its group, so that its data
+follows its clock by construction, and to hang the reset synchronizers on
+group 0 as in T3. Neither T2 nor T3 is on main; the two sdc items stand in
 ``signoff/pending``.

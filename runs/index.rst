@@ -478,7 +478,7 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - :doc:`r2_release`
    * - T2
      - 0faf02e
-     - probe in a scratch clone: shift ports timed at the sclk pin edge; the shift hold stage pads 1,387 buffers and meets shift hold, fclk_rst_n's func recovery bound misses by 3.54 ns at SS
+     - probe in a scratch clone: shift ports timed at the sclk pin edge; the shift hold stage pads 1,387 buffers and meets shift hold, fclk_rst_n's func recovery bound misses by 3.54 ns at SS. T3, the same with the reset synchronizers on group 0: two scan inputs left 1.8 ns short of hold, a chain path 3.4 ns late in func
      - +3.0 (one corner)
      - 
      - 

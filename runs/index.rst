@@ -496,6 +496,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - DRC passed
      - 
      - :doc:`d1_drc_coverage`
+   * - C11
+     - cffe173
+     - CI from a clean clone with an empty HOME, alone: 11 passed, 0 failed, 10 min 36 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -82,7 +82,7 @@ the own checks ran on it with `make signoff-checks`.
 | DRC and LVS | no class beyond a stock block's | DRC passed on every draw, the run's own 92 windows and seeds 1 to 6, which cover 320 of the 459 windows (69.7%); LVS passed (metal traced to every pin, macros as black boxes) | R2, D1 | 0faf02e |
 | Electrical: slew, capacitance, fanout | Liberty's and the SDC's limits | pass; worst slew 275.6 ps at SS against 320 | R2 | 0faf02e |
 | Release faults | each planted hazard caught | two of three caught (shift groups on one tap by the shift offsets check, a masked compared bit by the lockstep bench run); the one-stage synchronizer's build failed at the floorplan's die-width check, mended in 3f0a62e and then caught by crossings in a scratch clone, not yet by a release run | R2 | 0faf02e |
-| CI time | aim at 20 minutes | 14.2 minutes, 11 of 11 steps (on a loaded machine) | C10 | 6e3343c |
+| CI time | aim at 20 minutes | 10.6 minutes alone (C11), 14.2 minutes on a loaded machine (C10); 11 of 11 steps | C11, C10 | cffe173, 6e3343c |
 
 ## Open items
 

@@ -142,7 +142,7 @@ given for an initiator port and is reversed on a target port.
    * - ``fault_timeout``
      - out
      - ``fclk``
-     - one-cycle pulse for each timeout that expires
+     - pulses for one cycle in each cycle in which one or more timeouts expire
    * - ``fault_isolated[1:0]``
      - out
      - ``fclk``
@@ -213,7 +213,10 @@ burst has been accepted on the same port, so an initiator must not wait for
 formed from the block's own beat counters.
 
 Each initiator can have at most four writes outstanding (two at each target) and
-reads of at most 128 beats in total awaiting their data. Each target has at most
+reads of at most 128 beats in total awaiting their data. A beat counts from the
+admission of its read until the block reads it from the reorder buffer, and up
+to three beats already read from the buffer may still wait for the initiator.
+Each target has at most
 four reads and two writes outstanding from all initiators together. A read
 credit returns in the cycle in which the burst's ``rlast`` is registered at the
 target's pins, and a write credit in the cycle in which its B response is.
@@ -224,7 +227,8 @@ Firewall
 Every request is checked against the firewall regions of its initiator. Each
 initiator has ``FW_REGIONS`` regions (4 as built). A region covers whole 4 KB
 pages from its base page to its limit page, both included, where a page number
-is ``addr[39:12]``.
+is ``addr[39:12]``. A region whose base page is above its limit page covers
+nothing.
 
 A request is allowed when all of these hold:
 
@@ -262,7 +266,7 @@ capacity. A request is admitted only while its bucket holds more than zero
 tokens, and admission takes the burst's beat count, so the count may become
 negative. Writing a regulator register fills its bucket to the new capacity. A
 request that waits for tokens holds back the later requests of its initiator in
-the same direction.
+the same direction. A firewall miss neither waits for tokens nor takes any.
 
 Unloaded latency
 ----------------
@@ -292,7 +296,9 @@ Timeouts and isolation
 
 Each target has an acceptance limit and a response limit, in cycles, set in its
 ``TIMEOUT`` register. A limit of zero turns that timeout off, which is the reset
-state. Each expiry pulses ``fault_timeout``.
+state. ``fault_timeout`` pulses for one cycle in each cycle in which one or more
+timeouts expire. A limit written during a wait applies in full from the next
+wait. Its effect on the wait under way is not specified.
 
 The acceptance timer counts the cycles in which the request at the target's AR
 or AW output is presented and not accepted. When it reaches the limit, the
@@ -306,7 +312,9 @@ half, and every later beat of that burst is SLVERR with data of zero. If the
 target accepts it later, the response is discarded. The beats of a timed-out write still pass
 through the W path in order, and every beat of that burst leaves the W output
 with ``wstrb`` of zero. The eight-beat W FIFO and the 256-beat replay buffer
-hold a whole burst behind an address that is not accepted.
+hold a whole burst behind an address that is not accepted. For a stalled target
+the block takes up to 267 beats of one initiator (the W FIFO, the replay buffer,
+the W output register and the port's two-beat input register).
 
 The response timer of a target counts consecutive cycles in which the target
 owes a handshake and gives none. The target owes one while it has an
@@ -324,7 +332,8 @@ that record and discarded, and never to a newer request with the same ID.
 When the response timer reaches the limit, the target is isolated until
 ``fclk_rst_n``, and ``fault_isolated`` shows it. Each outstanding read ends with
 its remaining beats as SLVERR with data of zero, and each outstanding write is
-answered with SLVERR once its ``wlast`` has been taken. Later requests to that
+answered with SLVERR once its ``wlast`` has been taken. Beats that the target
+returned before the isolation keep their data. Later requests to that
 target are answered with SLVERR. Late responses are taken and discarded. Valid
 signals already asserted towards the target stay asserted until their
 handshake, and no new transfer is started. Every other beat stored for that
@@ -416,8 +425,8 @@ Configuration ring
 ------------------
 
 The registers are read and written over a byte-wide ring in ``rclk``. A frame is
-eight bytes on consecutive cycles with ``ring_in_valid`` high. A frame that ends
-early is discarded. Multi-byte fields are sent high byte first.
+eight bytes on consecutive cycles with ``ring_in_valid`` high. Frames may follow
+each other with no idle cycle. A frame that ends early is discarded. Multi-byte fields are sent high byte first.
 
 .. list-table:: Ring frame
    :header-rows: 1
@@ -436,7 +445,7 @@ early is discarded. Multi-byte fields are sent high byte first.
      - register address
    * - 4 to 7
      - write data, or zero for a read
-     - read data, or the data written
+     - read data, or the request's data for a write (also a refused one)
 
 A request with a hop count of zero is taken by this node. Any other request is
 passed on with the hop count decreased by one, and a response is passed on
@@ -445,14 +454,18 @@ after it arrives. The node answers a request it takes with a response frame once
 ``fclk`` has applied the access. The ring master keeps one request outstanding
 at a time and waits for its response before the next one. A request for this
 node that arrives while it is still busy with the previous one, and any frame
-that arrives while it sends a response, is dropped. A request with a command
+that arrives while it sends a response, is dropped. A frame whose first byte
+arrives in the cycle before the response's first byte appears on ``ring_out``,
+or with one of its first seven bytes, is dropped. One whose first byte arrives
+with the response's last byte is handled normally. A request with a command
 other than read or write gets no response.
 
 A write is applied whole or not at all, and is acknowledged only once ``fclk``
 has applied it. A request that reaches the node while ``fclk`` is in reset is
 applied after the reset ends. A write to a read-only register, or an access to
-an address that is not listed, changes nothing, reads zero and returns status
-0x01.
+an address that is not listed, changes nothing and returns status 0x01. The
+response to a write carries the request's data, also when the write is refused,
+and a read of an address that is not listed returns zero.
 
 Registers
 ---------
@@ -537,7 +550,8 @@ Fault injection
 
 A write to ``FAULT_INJECT`` with bit 31 set flips bit 10:0 of the main copy's
 compared vector in exactly one cycle, the second cycle after ``fclk`` applies
-the write. An AXI output bit is then seen inverted at its pin for that cycle. With
+the write. An AXI or fault output bit is then seen inverted at its pin for that
+cycle, and a flipped buffer input is stored. With
 bit 30 set as well, the main ring node instead inverts bit 0 of byte 0 of the
 response frame to this write, and ``fault_ring`` rises within four ``rclk``
 cycles. Bit 31 reads back as zero once the flip is made.
@@ -571,6 +585,9 @@ is written.
      - target
      - 0 to 12
 
+Other buffer, unit and bit values, and a double flip of the top stored bit, have
+no specified effect.
+
 Resets
 ------
 
@@ -591,7 +608,8 @@ clears ``fault_ring``. The node leaves reset at the third ``rclk`` edge after
 ``rclk_rst_n`` rises. It takes a frame whose first byte is sampled at the fourth
 edge or later, and drops whole a frame that was already under way at the third. ``ring_out_valid`` is low while it is asserted. The
 configuration is left as it is. A write whose frame was complete before the
-reset is either applied whole or not at all.
+reset is either applied whole or not at all. A request taken before an ``rclk``
+reset gets no response.
 
 Test modes
 ----------

@@ -168,7 +168,8 @@ check-lockstep-reset:
 	@grep "lockstep reset check" $(CHECK_DIR)/lockstep_reset.log
 
 # No control output may be unknown after reset, in a four-state simulation from an unknown start; the second
-# target shows the check failing on a design with one unreset valid register
+# target shows the check failing on a design with one unreset valid register, at the concatenation's first and last
+# initiator outputs
 UNKNOWNS_CHECK = $(call SIM_CMD,reset_unknowns_tb,+incdir+checks $(BENCH_RTL) checks/reset_unknowns_tb.sv)
 
 check-reset-unknowns:
@@ -179,8 +180,10 @@ check-reset-unknowns:
 
 check-reset-unknowns-case:
 	@mkdir -p $(CHECK_DIR)
-	@! $(UNKNOWNS_CHECK) +unreset_valid < /dev/null > $(CHECK_DIR)/reset_unknowns_case.log 2>&1
+	@! $(UNKNOWNS_CHECK) +unreset=rvalid < /dev/null > $(CHECK_DIR)/reset_unknowns_case.log 2>&1
 	@grep "control output was unknown" $(CHECK_DIR)/reset_unknowns_case.log
+	@! $(UNKNOWNS_CHECK) +unreset=bvalid < /dev/null > $(CHECK_DIR)/reset_unknowns_bvalid_case.log 2>&1
+	@grep "control output was unknown" $(CHECK_DIR)/reset_unknowns_bvalid_case.log
 
 check-lockstep-reset-case:
 	@mkdir -p $(CHECK_DIR)

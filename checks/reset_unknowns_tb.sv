@@ -11,7 +11,8 @@ module reset_unknowns_tb;
   always #0.5 fclk = !fclk;
   always #5.3 rclk = !rclk;
 
-  logic [95:0] control;
+  logic [127:0] control;
+  string       unreset;
   int          unknown_cycles;
   bit          broken;
 
@@ -24,17 +25,21 @@ module reset_unknowns_tb;
     ddr_awvalid, ddr_wvalid, ddr_wlast, ddr_bready, ddr_arvalid, ddr_rready,
     sram_awvalid, sram_wvalid, sram_wlast, sram_bready, sram_arvalid, sram_rready,
     fault_lockstep, fault_ecc_corrected, fault_ecc_uncorrected, fault_timeout, fault_isolated, fault_ring,
-    ring_out_valid, scan_out, 22'd0
+    ring_out_valid, scan_out
   };
 
   initial begin
-    broken = $test$plusargs("unreset_valid");
-    $display("reset unknowns check: %s", broken ? "cluster0_rvalid register left unknown (bad design)" : "design as built");
+    broken = $value$plusargs("unreset=%s", unreset);
+    $display("reset unknowns check: %s", broken ? {"cluster0_", unreset, " register left unknown (bad design)"} : "design as built");
 
     // Hold both resets from an unknown start
     repeat (20) @(posedge fclk);
-    if (broken) begin
+    if (broken && unreset == "rvalid") begin
       force dut.u_main.i_rvalid[0] = 1'bx;
+    end else if (broken && unreset == "bvalid") begin
+      force dut.u_main.i_bvalid[0] = 1'bx;
+    end else if (broken) begin
+      $fatal(1, "reset unknowns check: no such case %s", unreset);
     end
     fclk_rst_n = 1;
     rclk_rst_n = 1;

@@ -69,7 +69,7 @@ the own checks ran on it with `make signoff-checks`.
 | Hand-off views (own script) | within 2 ps or 1% of flat timing | LEF, Liberty pins and 64 port timing figures at SS and FF agree, the largest difference 0.83 ps | F11 | 0faf02e |
 | Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist | F11 | 0faf02e |
 | Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist | F11 | 0faf02e |
-| No control output unknown after reset (own script) | none | none in 400 cycles | F11 | 0faf02e |
+| No control output unknown after reset (own script) | none | none of the 77 control outputs in 400 cycles, in the four-state RTL simulation; the check fails with `cluster0_rvalid` or `cluster0_bvalid` left unknown. Before 0530248 the check dropped `cluster0_awready`, `wready` and `bvalid`, so F11's pass covered 74 of them | local run on 0530248 (`make check-reset-unknowns check-reset-unknowns-case`) | 0530248 |
 | Outline at RTL freeze (goal) | at most 43,300 um2 | 43,047 um2 (262.2 by 164.2 um) | R2 | 0faf02e |
 | Utilization at placement | 53% | 53.53% as placement starts | F11 | 0faf02e |
 | Placed cells | about 50,000 (estimate) | 123,054 after routing and both hold stages; missed (pending, cause in doc/plan.rst, section Size) | F11 | 0faf02e |
@@ -97,6 +97,14 @@ the recoverable excess is an area job after release 1.0). Also open:
   ([tb/README.rst](tb/README.rst), section Known weaknesses).
 * `runs/signoff.csv` holds run F9's figures until the next whole run records
   this layout's.
+* The timeout, ring-crossing, firewall and split-read faults of the RTL found
+  at the ports (W timer, W timeouts in one cycle, late-accepted reads, zero-strobe
+  beats before the address, response timer after the last handshake, a ring
+  frame cut by `rclk_rst_n`, a ring response across an `fclk` reset, the split
+  read's second address and the 4 KB rule) are not yet mended. Neither are the
+  50 um bump array and the timing of `scan_en` in shift and capture. The
+  interface text that changes with those mends is not yet in
+  [doc/interface.rst](doc/interface.rst), whose other statements are current.
 
 ## Release 1.0
 

@@ -28,7 +28,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width_top -pitch $strap_pitch_top -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width $strap_width_top -pitch $strap_pitch_top -offset 2.5
+# Place the bump columns 50 um apart about the core's centre, and start an M9 VDD strap under the first
+set columns [expr {int(($core_x1 - $core_x0 - $bump_strap_width) / $bump_pitch) + 1}]
+set first_x [expr {round((($core_x0 + $core_x1) / 2 - ($columns - 1) * $bump_pitch / 2) * 100) / 100.0}]
+set top_offset [expr {fmod($first_x - $core_x0, $bump_strap_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $bump_strap_pitch -offset $top_offset
 
 # Join the layers. The cut pitches on V6 and V8 keep the via arrays within the kit's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -91,13 +95,13 @@ foreach inst [$block getInsts] {
 
 # Find the M9 straps of a supply net, each as its centre in x and its extent in y
 proc top_straps {net_name} {
-    global block dbu strap_width_top
+    global block dbu bump_strap_width
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
             # Narrower pieces near the core's sides are not straps that a bump can sit on
-            if {[$wire xMax] - [$wire xMin] < round($strap_width_top * $dbu)} continue
+            if {[$wire xMax] - [$wire xMin] < round($bump_strap_width * $dbu)} continue
             lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
                 [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
         }
@@ -105,7 +109,7 @@ proc top_straps {net_name} {
     return $straps
 }
 
-# Put the bumps on a 50 um grid with one row centred on the macro band, each rail on its own straps
+# Put the bumps on a 50 um grid with one row centred on the macro band, VDD and VSS in alternate columns
 set straps [dict create VDD [top_straps VDD] VSS [top_straps VSS]]
 lassign $band_macro band_bottom band_top
 set row_middle [expr {($band_bottom + $band_top) / 2}]
@@ -114,8 +118,6 @@ for {set y [expr {$row_middle - floor(($row_middle - $core_y0) / $bump_pitch) * 
         {set y [expr {$y + $bump_pitch}]} {
     lappend rows $y
 }
-set columns [expr {int(($core_x1 - $core_x0 - $strap_width_top) / ($bump_pitch / 2)) + 1}]
-set first_x [expr {($core_x0 + $core_x1) / 2 - ($columns - 1) * $bump_pitch / 4}]
 set bumps {}
 foreach net {VDD VSS} {
     set bterm [odb::dbBTerm_create [$block findNet $net] $net]
@@ -126,10 +128,9 @@ foreach net {VDD VSS} {
 set vsrc [open $stage_dir/bumps.csv w]
 puts $vsrc "# Written by flow/scripts/pdn.tcl: net, x, y, pad size in um"
 foreach y $rows {
-    set row_index [lsearch $rows $y]
     for {set column 0} {$column < $columns} {incr column} {
-        set net [expr {($column + $row_index) % 2 ? "VSS" : "VDD"}]
-        set want [expr {$first_x + $column * $bump_pitch / 2}]
+        set net [expr {$column % 2 ? "VSS" : "VDD"}]
+        set want [expr {$first_x + $column * $bump_pitch}]
         set pad_bottom [expr {max($y - $bump_pad / 2, $core_y0)}]
         set pad_top [expr {min($y + $bump_pad / 2, $core_y1)}]
         set x ""
@@ -139,11 +140,11 @@ foreach y $rows {
                 set x $centre
             }
         }
-        if {$x eq ""} { fail_check "no $net strap under the bump at ($want, $y)" }
+        if {$x eq "" || abs($x - $want) > 0.005} { fail_check "no $net strap centred under the bump at ($want, $y), nearest at '$x'" }
         set pin [odb::dbBPin_create [$block findBTerm $net]]
         odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] \
-            [expr {round(($x - $strap_width_top / 2) * $dbu)}] [expr {round($pad_bottom * $dbu)}] \
-            [expr {round(($x + $strap_width_top / 2) * $dbu)}] [expr {round($pad_top * $dbu)}]
+            [expr {round(($x - $bump_strap_width / 2) * $dbu)}] [expr {round($pad_bottom * $dbu)}] \
+            [expr {round(($x + $bump_strap_width / 2) * $dbu)}] [expr {round($pad_top * $dbu)}]
         $pin setPlacementStatus FIRM
         puts $vsrc [format "%s, %.3f, %.3f, %.1f" $net $x $y $bump_pad]
         lappend bumps $net

@@ -61,6 +61,10 @@ set bump_pad 16.0
 # 1.6 um every 10 um, M9 carried most of the drop between the bumps and the macros (run F3: 3.6% and 4.1%).
 set strap_pitch_top 5.0
 set strap_width_top 1.5
+# M9 straps of each net every 4 um, just under 1 um wide to keep the narrow spacing of 0.5 um. Then 50 um is an odd
+# number of half pitches, so bump columns 50 um apart land on straps of alternate nets.
+set bump_strap_pitch 4.0
+set bump_strap_width 0.99
 set ir_activity 0.25
 
 # Scan

@@ -37,7 +37,7 @@ ASYNC_FLOPS := u_?clk_reset.*
 SDC_FUNC := flow/sdc/$(TOP)_func.sdc
 SDC_SHIFT := flow/sdc/$(TOP)_shift.sdc
 SDC_CAPTURE := flow/sdc/$(TOP)_capture.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) flow/sdc/$(TOP)_scan_enable.sdc
 
 include tools/tools.mk
 

@@ -56,15 +56,26 @@ define MODE_SWITCH_PREPARE
 @awk '{ print "assign root_clock[" NR - 1 "] = dut." $$1 ".Y;" }' $(1)/roots.txt > $(1)/scan_mode_switch_probes.svh
 endef
 
-# Simulates netlist $(2) and its reference copy from folder $(1), with plusargs $(3)
+# Simulates netlist $(2) and its reference copy from folder $(1), with plusargs $(3), into log $(4) or sim.log
 MODE_SWITCH_RUN = echo "scan mode switch: simulating $(2) $(3)" \
   && $(call SIM_CMD,scan_mode_switch_tb,$(MODE_SWITCH_SIM_OPTIONS) +incdir+checks +incdir+$(1) -f $(1)/models.f \
-     $(2) $(1)/reference.v checks/scan_mode_switch_tb.sv $(3)) < /dev/null 2>&1 | tee $(1)/sim.log
+     $(2) $(1)/reference.v checks/scan_mode_switch_tb.sv $(3)) < /dev/null 2>&1 | tee $(1)/$(or $(4),sim.log)
 
+# Ends of the scan_en window after sclk falls, in ns, as the test-mode constraints time them
+MODE_SWITCH_SDC := flow/sdc/$(TOP)_scan_enable.sdc
+MODE_SWITCH_END_NS = $(shell awk '$$1 == "set" && $$2 == "scan_en_$(1)" { print $$3 / 1000 }' $(MODE_SWITCH_SDC))
+MODE_SWITCH_EARLY_NS = $(call MODE_SWITCH_END_NS,early)
+MODE_SWITCH_LATE_NS = $(call MODE_SWITCH_END_NS,late)
+
+# Switches scan_en at both ends of its window
 check-scan-mode-switch: $(MODE_SWITCH_NETLIST)
 	$(call MODE_SWITCH_PREPARE,$(MODE_SWITCH_DIR),$(MODE_SWITCH_NETLIST))
-	@$(call MODE_SWITCH_RUN,$(MODE_SWITCH_DIR),$(MODE_SWITCH_NETLIST),)
+	@test -n "$(MODE_SWITCH_EARLY_NS)" -a -n "$(MODE_SWITCH_LATE_NS)" \
+	  || { echo "scan mode switch: FAIL, $(MODE_SWITCH_SDC) sets no scan_en_early or scan_en_late"; exit 1; }
+	@$(call MODE_SWITCH_RUN,$(MODE_SWITCH_DIR),$(MODE_SWITCH_NETLIST),+switch_ns=$(MODE_SWITCH_EARLY_NS))
 	@grep -q "^SCAN MODE SWITCH PASS" $(MODE_SWITCH_DIR)/sim.log
+	@$(call MODE_SWITCH_RUN,$(MODE_SWITCH_DIR),$(MODE_SWITCH_NETLIST),+switch_ns=$(MODE_SWITCH_LATE_NS),sim_late.log)
+	@grep -q "^SCAN MODE SWITCH PASS" $(MODE_SWITCH_DIR)/sim_late.log
 	@echo "check-scan-mode-switch: $$(( $$(date +%s) - $$(cat $(MODE_SWITCH_DIR)/start.txt) )) s" \
 	  | tee $(MODE_SWITCH_DIR)/runtime.txt
 

@@ -294,16 +294,21 @@ Test mode and scan enable
 
 ``test_mode`` is static. Set it before you start ``sclk`` and leave it alone
 while any clock runs. ``scan_en`` selects ``shift`` (1) or ``capture`` (0), and
-it may change only while ``sclk`` is low and has been low for at least 3 ns. In
-shift the four register groups take ``sclk`` from taps of one delay line, and
-the last group takes it 2.45 ns after the first at SS (run F11), so a change of
-``scan_en`` 3 ns after ``sclk`` falls finds every group clock low. With a 50%
-duty cycle at 100 MHz that leaves the last 2 ns of each low phase for the
-change. A change earlier than that gives the late groups an extra edge.
+it may change only from 3.3 ns to 3.9 ns after ``sclk`` falls, with a 50% duty
+cycle at 100 MHz. The shift and capture constraints time ``scan_en`` in that
+window against ``sclk`` at SS and FF, to the select inputs of the group root
+multiplexers, to the SE pins of the scan flip-flops and to the macro clock
+gates. The early end comes from the root multiplexers. In shift the four
+register groups take ``sclk`` from taps of one delay line, and the last tap
+falls up to 3.2 ns after ``sclk`` at SS, so an earlier change can give the late
+groups an extra edge. The late end comes from the ``scan_en`` buffer tree,
+which spans the die and must reach every SE pin and clock gate before the next
+rising edge.
 
 ``make check-scan-mode-switch`` runs shift, capture and shift on the routed
-netlist with ``scan_en`` switched as this rule allows, and passed on F11's
-layout (run F11, own checks). ``make check-scan-mode-switch-case`` shows it
+netlist with ``scan_en`` switched at each end of the window, with the delay
+line's cells delayed and the other cells without delay, so the timing of the
+window rests on the constraints. ``make check-scan-mode-switch-case`` shows it
 failing when ``scan_en`` switches 1 ns after ``sclk`` falls. The block has 16
 scan chains of 1,595 registers, from ``scan_in[k]`` to ``scan_out[k]``, and
 chain k lies in shift group k / 4 (rounded down).
@@ -382,9 +387,10 @@ Once the constraints time the ports against the pin edge (run record T2), an
 input may change from 0 to 2 ns after the edge at the pin, and the block pads
 its paths into the late groups.
 
-``test_mode`` and ``scan_en`` are held at 1 in ``shift`` and are not timed
-there. The AXI, fault and ring ports are timed the same way against their own
-registers.
+``test_mode`` is held at 1 in ``shift`` and is not timed there. ``scan_en``
+is timed against the falling edge of ``sclk`` at the pin, as the previous
+section gives. The AXI, fault and ring ports are timed the same way against
+their own registers.
 
 .. include:: generated/shift_ports.rst
 

@@ -619,5 +619,6 @@ With ``test_mode`` set, ``sclk`` clocks every register in place of ``fclk`` and
 the speed of ``sclk`` (capture mode). With ``scan_en`` set the registers shift
 through 16 chains from ``scan_in`` to ``scan_out``, the buffer macros' clocks are
 stopped, and four groups of registers are clocked at staggered times.
-``scan_en`` may change only while ``sclk`` is low and has been low for at least
-3 ns, so that every delayed group clock is low as well.
+``scan_en`` may change only from 3.3 ns to 3.9 ns after ``sclk`` falls. Before
+that the last group's delayed clock may still be high, and after it the change
+may not reach every scan flip-flop and macro clock gate before ``sclk`` rises.

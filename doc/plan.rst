@@ -220,9 +220,11 @@ multiplexers. With ``scan_en`` at 0 it passes the clock multiplexer's output, so
 in ``func`` and ``capture`` every group hangs on one balanced tree. With
 ``scan_en`` at 1 it takes ``sclk`` from a tap of one delay line: group 0 from
 ``sclk`` itself, group g from the end of step g. A step is 16 SLVT HB4xp67 cells,
-about 490 ps at FF and 830 ps at SS with its wires. The whole line is about 2.5 ns
-at SS, less than the 3 ns for which ``sclk`` must be low when ``scan_en`` changes,
-so a root never switches while either of its inputs is high. The ``rclk`` tree's
+about 490 ps at FF and 830 ps at SS with its wires. The last tap falls up to
+3.2 ns after ``sclk`` at SS, so ``scan_en`` may change only from 3.3 ns after
+``sclk`` falls. Data checks at each root's select inputs against both of its
+clock inputs hold that window in the shift and capture constraints, so a root
+never switches while either input is high. The ``rclk`` tree's
 delay buffers sit below its root, so that ``sclk`` passes them in both test
 modes.
 

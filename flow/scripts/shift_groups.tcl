@@ -3,7 +3,7 @@
 # Sourced by cts.tcl with the placed layout loaded, before the trees are built. Each group of registers gets one root
 # multiplexer for each clock. With scan_en at 0 it passes the clock multiplexer's output, so the tree below it is part of the
 # balanced fclk or rclk tree. With scan_en at 1 it takes sclk from a tap of one delay line, g steps down for group g.
-# scan_en changes only while sclk has been low for 3 ns, longer than the whole line, so the switch cannot glitch.
+# scan_en changes only after the last tap has fallen, so the switch cannot glitch; the test-mode constraints time it.
 
 # Read the group of each scan register
 set group_of {}
@@ -124,8 +124,18 @@ dict for {port mux} $roots {
     }
 }
 
-# Keep the line and the roots as built
-foreach inst [concat $line_cells $shift_roots [list $inverter]] {
+# Buffer scan_en at its port, now that it drives the roots too
+insert_buffer -net [$scan_en_net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port_buffer \
+    -net_name scan_en_buffered
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} { fail_check "scan_en port has [llength $port_loads] loads after its buffer" }
+set port_buffer [[lindex $port_loads 0] getInst]
+set scan_en_pin [[lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0] xMin]
+$port_buffer setLocation [expr {max($scan_en_pin, [$core xMin])}] [$core yMin]
+$port_buffer setPlacementStatus PLACED
+
+# Keep the line, the roots and the scan_en port buffer as built
+foreach inst [concat $line_cells $shift_roots [list $inverter $port_buffer]] {
     set_dont_touch [get_cells [$inst getName]]
 }
 foreach net $line_nets {

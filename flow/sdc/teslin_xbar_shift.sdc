@@ -3,8 +3,8 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clock every register from sclk and shift the chains
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Clock every register from sclk
+set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds fclk and rclk low in both test modes, so that only sclk passes the clock multiplexers and the
 # functional clock ports carry no path.
@@ -29,13 +29,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# scan_en, and the group clocks it selects
+source [file join [file dirname [info script]] teslin_xbar_scan_enable.sdc]
+# scan_en is 1 whenever a shift clock rises, so each group clock comes from its delay line tap alone
+if {[llength $group_roots]} { set_disable_timing -from A1 -to Y $group_roots }
+
+# Stop the macro clocks. While scan_en is 1 every macro clock gate's enable is low, so no macro pin is timed in shift.
+# The enables' paths from scan_en are timed in capture, against the direct sclk that the gates take there.
+set_case_analysis 0 [get_pins *u_icg/ENA]
+
 # sclk ports
 # The four shift groups take sclk about 500 to 800 ps apart, so once the tree stands each port is timed against the
 # clock pin of its own registers: the latest of those that an input reaches, and the earliest of those that drive an
 # output. The sign-off configuration lists every register at a port in shift as an offset ('make offsets'), which takes
 # them out of sign-off's port skew about the mean. A port with no register takes the mean.
 set sclk_outside [at_mean_arrival sclk]
-set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {fclk rclk} ? [continue] : $port} }]
+set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {fclk rclk scan_en} ? [continue] : $port} }]
 
 # Returns the sclk arrival at a register clock pin, midway between early and late, or nothing
 proc sclk_arrival {pin} {
@@ -102,6 +111,3 @@ if {![llength $scan_flops]} { error "shift constraints: the netlist has no scan 
 # paths keeps hold repair in shift off the functional paths between the staggered groups. The proof is structural:
 # checks/check_scan_enable.py, run on every placed netlist, shows that every scan flop's SE is driven from scan_en.
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-
-# The clock gates of this design feed buffer macros only, and scan_en holds its enable low through the case analysis above, so no
-# enable needs a cut. A clock gate in front of registers would need its enable cut here as the D inputs are.

@@ -55,7 +55,7 @@ reason = "the ring frame is held in rclk from before the request flag rises unti
 [[crossing]]
 scheme = "qualified"
 from = ["u_main.u_config_regs.cfg_rdata", "u_main.u_config_regs.cfg_ring_inject", "u_main.u_config_regs.cfg_error"]
-reason = "the response is held in fclk from before the acknowledge rises until the next request, and rclk takes it only once the synchronized acknowledge is seen"
+reason = "the response is loaded with the acknowledge and held in fclk, through any fclk reset, until fclk sees the ring withdraw its request, and rclk takes it only once the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "reset"

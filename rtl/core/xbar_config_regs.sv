@@ -148,14 +148,11 @@ module xbar_config_regs #(
 
   assign write_ok = apply && cfg_write && known && !read_only;
 
-  // handshake with the ring crossing
+  // Hold the acknowledge and its response through an fclk reset, since rclk
+  // may already be taking them. They clear once the ring withdraws its
+  // request, which cfg_req follows also in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
-      cfg_error <= 1'b0;
-      cfg_ring_inject <= 1'b0;
-    end else if (apply) begin
+    if (apply) begin
       cfg_ack <= 1'b1;
       cfg_error <= !known || (cfg_write && read_only);
       if (!known || (cfg_write && read_only)) begin
@@ -168,6 +165,9 @@ module xbar_config_regs #(
       cfg_ring_inject <= write_ok && misc_space && (cfg_addr[4:0] == 5'h04) && cfg_wdata[31] && cfg_wdata[30];
     end else if (!cfg_req) begin
       cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+      cfg_error <= 1'b0;
+      cfg_ring_inject <= 1'b0;
     end
   end
 

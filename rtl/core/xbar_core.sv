@@ -174,8 +174,8 @@ module xbar_core #(
   logic [3:0][1:0]   wr_grant;
   logic [3:0][3:0]   wr_complete;
   logic [3:0][3:0][1:0] wr_complete_resp;
-  logic [3:0]        wr_drop_valid;
-  logic [3:0][1:0]   wr_drop_index;
+  logic [3:0][1:0]   wr_drop_valid;
+  logic [3:0][1:0][1:0] wr_drop_index;
   logic [3:0][1:0]   wr_offer;
   logic [3:0]        wr_offer_last;
   logic [3:0][1:0]   wr_take;
@@ -231,6 +231,8 @@ module xbar_core #(
   logic [1:0][1:0]   write_accepted;
   logic [1:0][3:0]   abandon;
   logic [1:0][1:0]   abandon_index;
+  logic [1:0][3:0]   w_holding;
+  logic [1:0]        w_owed;
   logic [1:0][3:0]   tw_offer;
   logic [1:0][3:0]   tw_take;
   logic [1:0][3:0][3:0]      tw_complete;
@@ -424,8 +426,8 @@ module xbar_core #(
 
     assign wr_complete[i] = tw_complete[0][i] | tw_complete[1][i];
     assign wr_complete_resp[i] = tw_complete_resp[0][i] | tw_complete_resp[1][i];
-    assign wr_drop_valid[i] = abandon[0][i] || abandon[1][i];
-    assign wr_drop_index[i] = abandon[0][i] ? abandon_index[0] : abandon_index[1];
+    assign wr_drop_valid[i] = {abandon[1][i], abandon[0][i]};
+    assign wr_drop_index[i] = abandon_index;
 
     xbar_rob_writer u_rob_writer (
       .clk            (clk),
@@ -545,6 +547,9 @@ module xbar_core #(
       .ar_blocked      (ar_blocked[t]),
       .accept_expired  (ar_expired[t]),
       .read_owed       (read_owed[t]),
+      .r_pin_valid     (t_rvalid[t]),
+      .r_pin_ready     (t_rready[t]),
+      .r_pin_last      (t_rlast[t]),
       .r_valid         (r1_valid[t]),
       .r_id            (r1_beat[t][9:0]),
       .r_last          (r1_beat[t][76]),
@@ -602,11 +607,14 @@ module xbar_core #(
       .response_limit          (timeout[t][31:16]),
       .discard                 (write_discard[t]),
       .address_accepted        (write_accepted[t]),
+      .held                    (w1_valid | w_holding[1 - t]),
+      .holding                 (w_holding[t]),
       .t_wdata                 (t_wdata[t]),
       .t_wstrb                 (t_wstrb[t]),
       .t_wlast                 (t_wlast[t]),
       .t_wvalid                (t_wvalid[t]),
       .t_wready                (t_wready[t]),
+      .w_owed                  (w_owed[t]),
       .replay_enable           (replay_enable[t]),
       .replay_write            (replay_write[t]),
       .replay_addr             (replay_addr[t]),
@@ -633,7 +641,7 @@ module xbar_core #(
       .clk              (clk),
       .rst_n            (rst_n),
       .response_limit   (timeout[t][31:16]),
-      .owed             (read_owed[t] || write_owed[t] || t_wvalid[t]),
+      .owed             (read_owed[t] || write_owed[t] || w_owed[t]),
       .handshake        (handshake[t]),
       .isolated         (isolated[t]),
       .response_expired (response_expired[t])

@@ -25,6 +25,7 @@ module xbar_firewall #(
   logic                  privileged;
   logic [27:0]           page;
   logic [12:0]           burst_bytes;
+  logic [11:0]           aligned_offset;
   logic [12:0]           burst_end;
   logic                  shape_ok;
   logic [FW_REGIONS-1:0] region_hit;
@@ -42,7 +43,8 @@ module xbar_firewall #(
   // check burst size and 4 KB crossing
   always_comb begin
     burst_bytes = 13'({5'd0, length} + 13'd1) << size;
-    burst_end = {1'b0, address[11:0]} + burst_bytes;
+    aligned_offset = {address[11:3], address[2:0] & (3'b111 << size)};
+    burst_end = {1'b0, aligned_offset} + burst_bytes;
     shape_ok = (size <= 3'd3) && !((burst == 2'b01) && (burst_end > 13'd4096));
   end
 

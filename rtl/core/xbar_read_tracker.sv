@@ -64,6 +64,7 @@ module xbar_read_tracker (
   logic        abort;
   logic        granted;
   logic        second_alloc;
+  logic [39:0] aligned_start;
   logic [39:0] second_address;
 
   // slot allocation
@@ -126,7 +127,8 @@ module xbar_read_tracker (
   assign abort = busy && blocked[ar3_target];
   assign granted = ar3_valid && grant[ar3_target];
   assign second_alloc = ar3_wait && !abort && ({1'b0, free_slots} >= {2'b0, ar3_rest} + 9'd1);
-  assign second_address = ar3_request[47:8] + (40'd128 << ar3_request[58:56]);
+  assign aligned_start = {ar3_request[47:11], ar3_request[10:8] & (3'b111 << ar3_request[58:56])};
+  assign second_address = aligned_start + (40'd128 << ar3_request[58:56]);
 
   assign request[0] = ar3_valid && !ar3_target;
   assign request[1] = ar3_valid && ar3_target;

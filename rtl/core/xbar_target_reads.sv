@@ -19,6 +19,10 @@ module xbar_target_reads (
   output logic        accept_expired,
   output logic        read_owed,
 
+  input  logic        r_pin_valid,
+  input  logic        r_pin_ready,
+  input  logic        r_pin_last,
+
   input  logic        r_valid,
   input  logic [9:0]  r_id,
   input  logic        r_last,
@@ -36,17 +40,20 @@ module xbar_target_reads (
   logic [3:0][9:0]  entry_id;
   logic [3:0][6:0]  entry_slot;
   logic [3:0][8:0]  entry_remaining;
-  logic [3:0]       entry_accepted;
   logic [3:0]       entry_discard;
   logic [3:0]       entry_flush;
+  logic [3:0]       entry_returned;
   logic [3:0][3:0]  older;
   logic [1:0]       presented;
   logic [15:0]      accept_count;
+  logic [2:0]       outstanding;
 
   logic [3:0]  match;
   logic [3:0]  owner;
   logic        owner_found;
   logic [1:0]  owner_index;
+  logic [3:0]  closing;
+  logic        owner_closing;
   logic        pin_write;
   logic [3:0]  flush_ready;
   logic [1:0]  flush_index;
@@ -55,11 +62,21 @@ module xbar_target_reads (
   logic [1:0]  alloc_index;
   logic        accepted;
   logic        waiting;
+  logic        returned;
+
+  // Keep an entry past its last beat from the pins while error beats are still
+  // owed for it, as for a read accepted after its acceptance timeout. It matches
+  // no later beat, so a newer read with the same ID gets its own data.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      closing[k] = (entry_remaining[k] == 9'd0) || (!entry_discard[k] && (entry_remaining[k] == 9'd1));
+    end
+  end
 
   // find the oldest entry with the beat's ID
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      match[k] = entry_valid[k] && (entry_id[k] == r_id);
+      match[k] = entry_valid[k] && !entry_returned[k] && (entry_id[k] == r_id);
     end
     for (int k = 0; k < 4; k++) begin
       owner[k] = match[k];
@@ -70,6 +87,7 @@ module xbar_target_reads (
       end
     end
     owner_found = |owner;
+    owner_closing = |(owner & closing);
     owner_index = '0;
     for (int k = 0; k < 4; k++) begin
       if (owner[k]) begin
@@ -111,14 +129,19 @@ module xbar_target_reads (
   // late beats are taken and dropped while isolated
   assign r_pop = r_valid && (isolated || claim_won);
 
-  // a credit returns with the last beat at the pins
-  assign credit_ok = any_free || (r_valid && r_last && claim_won && owner_found);
+  // return a credit with the last beat
+  assign credit_ok = any_free || (r_valid && r_last && claim_won && owner_closing);
   assign alloc_index = any_free ? free_index : owner_index;
 
   assign accepted = ar_valid && ar_ready;
   assign waiting = ar_valid && !ar_ready && !ar_blocked;
   assign accept_expired = waiting && (accept_limit != 16'd0) && (accept_count == accept_limit - 16'd1);
-  assign read_owed = !isolated && (|(entry_valid & entry_accepted));
+
+  // Count the reads that the target has accepted and not ended with rlast at its
+  // pins. Beats waiting inside the block and cycles with rready low are not the
+  // target's delay.
+  assign returned = r_pin_valid && r_pin_ready && r_pin_last && (outstanding != 3'd0);
+  assign read_owed = !isolated && r_pin_ready && (outstanding != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,12 +149,13 @@ module xbar_target_reads (
       entry_id <= '0;
       entry_slot <= '0;
       entry_remaining <= '0;
-      entry_accepted <= '0;
       entry_discard <= '0;
       entry_flush <= '0;
+      entry_returned <= '0;
       older <= '0;
       presented <= '0;
       accept_count <= '0;
+      outstanding <= '0;
       ar_blocked <= 1'b0;
     end else begin
       // advance the owner of a beat at the pins
@@ -140,8 +164,11 @@ module xbar_target_reads (
           entry_slot[owner_index] <= entry_slot[owner_index] + 7'd1;
           entry_remaining[owner_index] <= entry_remaining[owner_index] - 9'd1;
         end
-        if (r_last) begin
+        if (r_last && owner_closing) begin
           entry_valid[owner_index] <= 1'b0;
+        end
+        if (r_last && !owner_closing) begin
+          entry_returned[owner_index] <= 1'b1;
         end
       end
 
@@ -149,6 +176,9 @@ module xbar_target_reads (
       if (flush_claim && claim_won) begin
         entry_slot[flush_index] <= entry_slot[flush_index] + 7'd1;
         entry_remaining[flush_index] <= entry_remaining[flush_index] - 9'd1;
+        if (entry_returned[flush_index] && (entry_remaining[flush_index] == 9'd1)) begin
+          entry_valid[flush_index] <= 1'b0;
+        end
       end
 
       if (isolated) begin
@@ -159,9 +189,8 @@ module xbar_target_reads (
         end
       end
 
-      if (accepted) begin
-        entry_accepted[presented] <= 1'b1;
-      end
+      // count reads at the target's pins
+      outstanding <= outstanding + 3'(accepted) - 3'(returned);
 
       // time the presented request
       if (accept_expired) begin
@@ -184,9 +213,9 @@ module xbar_target_reads (
         entry_id[alloc_index] <= grant_id;
         entry_slot[alloc_index] <= grant_slot;
         entry_remaining[alloc_index] <= grant_beats;
-        entry_accepted[alloc_index] <= 1'b0;
         entry_discard[alloc_index] <= 1'b0;
         entry_flush[alloc_index] <= 1'b0;
+        entry_returned[alloc_index] <= 1'b0;
         for (int k = 0; k < 4; k++) begin
           older[alloc_index][k] <= 1'b0;
           older[k][alloc_index] <= (k != 32'(alloc_index));

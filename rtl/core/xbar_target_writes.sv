@@ -50,6 +50,7 @@ module xbar_target_writes (
   logic       owner_found;
   logic       owner_index;
   logic       b_take;
+  logic [1:0] unanswered;
   logic       any_free;
   logic       accepted;
   logic       waiting;
@@ -73,7 +74,16 @@ module xbar_target_writes (
   assign accepted = aw_valid && aw_ready;
   assign waiting = aw_valid && !aw_ready && !aw_blocked;
   assign accept_expired = waiting && (accept_limit != 16'd0) && (accept_count == accept_limit - 16'd1);
-  assign write_owed = !isolated && (|(entry_valid & entry_sent & entry_accepted));
+
+  // A B response handshaked at the pins reaches the entry one cycle later, so the
+  // entry it answers owes nothing in that cycle.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      unanswered[k] = entry_valid[k] && entry_sent[k] && entry_accepted[k]
+                      && !(b_take && (owner_index == 1'(k)));
+    end
+  end
+  assign write_owed = !isolated && (|unanswered);
 
   // answer the initiators
   always_comb begin

@@ -20,12 +20,15 @@ module xbar_write_path (
   input  logic [15:0]     response_limit,
   input  logic [1:0]      discard,
   input  logic [1:0]      address_accepted,
+  input  logic [3:0]      held,
+  output logic [3:0]      holding,
 
   output logic [63:0]     t_wdata,
   output logic [7:0]      t_wstrb,
   output logic            t_wlast,
   output logic            t_wvalid,
   input  logic            t_wready,
+  output logic            w_owed,
 
   output logic            replay_enable,
   output logic            replay_write,
@@ -51,12 +54,14 @@ module xbar_write_path (
   logic [1:0][7:0] order_len;
   logic [1:0]      order_target_entry;
   logic [1:0][1:0] order_response_entry;
+  logic [1:0]      order_started;
   logic [1:0]      order_tail;
   logic [1:0]      in_ptr;
   logic [1:0]      out_ptr;
   logic            in_active;
   logic [1:0]      in_initiator;
   logic            out_active;
+  logic [1:0]      out_initiator;
   logic [7:0]      out_len;
   logic            out_entry;
   logic [7:0]      out_beat;
@@ -85,6 +90,7 @@ module xbar_write_path (
   logic       to_fifo;
   logic       to_replay;
   logic       take_any;
+  logic       buffered;
 
   // output register and timeout
   logic        out_free;
@@ -92,12 +98,17 @@ module xbar_write_path (
   logic        load;
   logic        load_last;
   logic        head_error;
+  logic [3:0]  presented_from;
+  logic        presented_entry;
+  logic        out_held;
+  logic        second_held;
   logic        waiting;
   logic [15:0] wait_count;
 
   assign in_active = (order_tail != in_ptr) && !isolated;
   assign in_initiator = order_initiator[in_ptr[0]];
   assign out_active = (order_tail != out_ptr);
+  assign out_initiator = order_initiator[out_ptr[0]];
   assign out_len = order_len[out_ptr[0]];
   assign out_entry = order_target_entry[out_ptr[0]];
 
@@ -127,20 +138,39 @@ module xbar_write_path (
   assign push_strb = replay_inflight ? replay_read_strb : offer_strb[in_initiator];
   assign push_error = replay_inflight && replay_read_uncorrected;
 
-  // Present a beat only once the target has accepted its burst's address. A beat
-  // presented earlier could not have its strobes cleared by an acceptance timeout,
-  // because a presented beat must stay stable until its handshake.
+  // Present a beat, a zero-strobe one included, only once the target has accepted
+  // its burst's address. AXI4 lets the target hold wready until then, and a
+  // presented beat must stay stable, so an acceptance timeout could not clear its
+  // strobes.
   assign out_free = !t_wvalid || t_wready;
-  assign load = out_free && out_active && !isolated
-                && (filling || ((fifo_count != 4'd0) && address_accepted[out_entry]));
+  assign load = out_free && out_active && !isolated && address_accepted[out_entry]
+                && (filling || (fifo_count != 4'd0));
   assign load_last = (out_beat == out_len);
   assign fifo_pop = load && !filling;
   assign head_error = !filling && fifo_error[fifo_read];
 
-  // time a burst whose beats do not arrive
-  assign waiting = out_active && !filling && (fifo_count == 4'd0) && (replay_count == 9'd0)
-                   && !replay_inflight && !t_wvalid && !isolated && !take_any;
-  assign w_expired = waiting && (response_limit != 16'd0) && (wait_count == response_limit - 16'd1);
+  // owe a handshake only for a beat whose address was accepted
+  assign w_owed = t_wvalid && address_accepted[presented_entry];
+
+  // mark initiators with beats still to be sent from here
+  assign buffered = (fifo_count != 4'd0) || (replay_count != 9'd0) || replay_inflight;
+  assign out_held = out_active && !filling && ((in_ptr != out_ptr) || buffered);
+  assign second_held = (order_tail == out_ptr + 2'd2) && order_started[!out_ptr[0]];
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      holding[i] = !isolated && ((t_wvalid && presented_from[i])
+                                 || (out_held && (out_initiator == 2'(i)))
+                                 || (second_held && (order_initiator[!out_ptr[0]] == 2'(i))));
+    end
+  end
+
+  // Time a burst whose owing initiator has no beat at its port or inside the
+  // block. A beat presented at the port shows in its input register one cycle
+  // later, so the timer expires one cycle after its last counted cycle, and no
+  // port pin enters this path.
+  assign waiting = out_active && !filling && !buffered && !t_wvalid && !isolated
+                   && !held[in_initiator];
+  assign w_expired = waiting && (response_limit != 16'd0) && (wait_count == response_limit);
 
   assign burst_sent = load && load_last;
   assign sent_index = out_entry;
@@ -159,6 +189,7 @@ module xbar_write_path (
       order_len <= '0;
       order_target_entry <= '0;
       order_response_entry <= '0;
+      order_started <= '0;
       order_tail <= '0;
       in_ptr <= '0;
       out_ptr <= '0;
@@ -171,7 +202,12 @@ module xbar_write_path (
         order_len[order_tail[0]] <= grant_len;
         order_target_entry[order_tail[0]] <= grant_target_entry;
         order_response_entry[order_tail[0]] <= grant_response_entry;
+        order_started[order_tail[0]] <= 1'b0;
         order_tail <= order_tail + 2'd1;
+      end
+
+      if (take_any) begin
+        order_started[in_ptr[0]] <= 1'b1;
       end
 
       if ((take_any && offer_last[in_initiator]) || w_expired) begin
@@ -241,8 +277,12 @@ module xbar_write_path (
       t_wdata <= '0;
       t_wstrb <= '0;
       t_wlast <= 1'b0;
+      presented_from <= '0;
+      presented_entry <= 1'b0;
     end else if (load) begin
       t_wvalid <= 1'b1;
+      presented_from <= filling ? 4'd0 : (4'd1 << out_initiator);
+      presented_entry <= out_entry;
       t_wdata <= filling ? 64'd0 : fifo_data[fifo_read];
       t_wstrb <= (filling || head_error || discard[out_entry]) ? 8'd0 : fifo_strb[fifo_read];
       t_wlast <= load_last;

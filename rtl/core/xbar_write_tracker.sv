@@ -22,8 +22,8 @@ module xbar_write_tracker (
 
   input  logic [3:0]      complete,
   input  logic [3:0][1:0] complete_resp,
-  input  logic            drop_valid,
-  input  logic [1:0]      drop_index,
+  input  logic [1:0]      drop_valid,
+  input  logic [1:0][1:0] drop_index,
 
   input  logic            w_valid,
   output logic            w_ready,
@@ -176,9 +176,12 @@ module xbar_write_tracker (
         end
       end
 
-      // the target gave up waiting for this burst
-      if (drop_valid) begin
-        entry_drop[drop_index] <= 1'b1;
+      // Mark every burst that a target gave up waiting for. Both targets can give up
+      // on this initiator in one cycle.
+      for (int t = 0; t < 2; t++) begin
+        if (drop_valid[t]) begin
+          entry_drop[drop_index[t]] <= 1'b1;
+        end
       end
 
       // count beats to find the burst end

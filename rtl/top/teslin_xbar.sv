@@ -307,6 +307,7 @@ module teslin_xbar #(
   logic                  ring_shadow_rst_n;
   logic [7:0]            ring_shadow_in_data;
   logic                  ring_shadow_in_valid;
+  logic                  ring_shadow_enabled;
   logic                  ring_shadow_ack;
   logic [31:0]           ring_shadow_rdata;
   logic                  ring_shadow_error;
@@ -399,6 +400,7 @@ module teslin_xbar #(
     .is_shadow(1'b0),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
+    .requests_enabled(rclk_ports_enabled),
     .ring_out_data(ring_main_out_data),
     .ring_out_valid(ring_main_out_valid),
     .cfg_req(ring_main_req),
@@ -418,7 +420,6 @@ module teslin_xbar #(
   // Cross the request into fclk
   xbar_cfg_request_sync u_cfg_request (
     .clk(fclk_core),
-    .rst_n(fclk_rst_sync_n),
     .ring_req(ring_main_req),
     .ring_write(ring_main_write),
     .ring_addr(ring_main_addr),
@@ -433,7 +434,6 @@ module teslin_xbar #(
   // the lockstep flip, so the synchronizer sees one register and no logic.
   xbar_cfg_response_sync u_cfg_response (
     .clk(rclk_ring),
-    .rst_n(rclk_rst_sync_n),
     .cfg_ack(main_raw.cfg_ack),
     .cfg_rdata(main_raw.cfg_rdata),
     .cfg_error(main_raw.cfg_error),
@@ -449,6 +449,7 @@ module teslin_xbar #(
     ring_shadow_rst_n <= rclk_rst_sync_n;
     ring_shadow_in_data <= ring_in_data;
     ring_shadow_in_valid <= ring_in_valid;
+    ring_shadow_enabled <= rclk_ports_enabled;
     ring_shadow_ack <= ring_ack;
     ring_shadow_rdata <= ring_rdata;
     ring_shadow_error <= ring_error;
@@ -461,6 +462,7 @@ module teslin_xbar #(
     .is_shadow(1'b1),
     .ring_in_data(ring_shadow_in_data),
     .ring_in_valid(ring_shadow_in_valid),
+    .requests_enabled(ring_shadow_enabled),
     .ring_out_data(ring_shadow_out_data),
     .ring_out_valid(ring_shadow_out_valid),
     .cfg_req(ring_shadow_req),

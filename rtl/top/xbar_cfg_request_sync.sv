@@ -2,7 +2,6 @@
 
 module xbar_cfg_request_sync (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        ring_req,
   input  logic        ring_write,
   input  logic [15:0] ring_addr,
@@ -33,13 +32,12 @@ module xbar_cfg_request_sync (
     end
   end
 
-  // Present the request a cycle after its fields
+  // Present the request a cycle after its fields. It follows the ring also
+  // through an fclk reset, so that the acknowledge and response held for it
+  // clear once the ring withdraws it; the configuration takes no request
+  // until a cycle after the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_req <= 1'b0;
-    end else begin
-      cfg_req <= req_synced;
-    end
+    cfg_req <= req_synced;
   end
 
 endmodule

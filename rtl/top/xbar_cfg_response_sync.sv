@@ -2,7 +2,6 @@
 
 module xbar_cfg_response_sync (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        cfg_ack,
   input  logic [31:0] cfg_rdata,
   input  logic        cfg_error,
@@ -33,12 +32,10 @@ module xbar_cfg_response_sync (
     end
   end
 
+  // Follow the acknowledge in an rclk reset too, so that the response is taken
+  // only at its rising edge, while fclk holds it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_ack <= 1'b0;
-    end else begin
-      ring_ack <= ack_synced;
-    end
+    ring_ack <= ack_synced;
   end
 
 endmodule

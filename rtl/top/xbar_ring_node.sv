@@ -6,6 +6,7 @@ module xbar_ring_node (
   input  logic        is_shadow,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_valid,
+  input  logic        requests_enabled,
   output logic [7:0]  ring_out_data,
   output logic        ring_out_valid,
   output logic        cfg_req,
@@ -48,6 +49,7 @@ module xbar_ring_node (
   logic        taking;
   logic        command_valid;
   logic        command_write;
+  logic        frame_end;
   logic        frame_complete;
   logic [7:0]  pass_data;
   logic        pass_valid;
@@ -79,7 +81,7 @@ module xbar_ring_node (
   assign frame_start = ring_in_valid && in_index == 3'd0 && !skip_frame;
   assign request_byte = !ring_in_data[7];
   assign hop_zero = ring_in_data[6:0] == 7'd0;
-  assign take_start = frame_start && request_byte && hop_zero && state == IDLE && !cfg_ack;
+  assign take_start = frame_start && request_byte && hop_zero && state == IDLE;
   assign pass_start = frame_start && !(request_byte && hop_zero) && state != SEND;
 
   always_ff @(posedge clk) begin
@@ -145,17 +147,24 @@ module xbar_ring_node (
   end
 
   // An unknown command gets no response
-  assign frame_complete = taking && in_index == 3'd7 && command_valid;
+  assign frame_end = taking && in_index == 3'd7 && command_valid;
+
+  // Raise no request from a byte sampled after rclk_rst_n fell. The enable
+  // falls with the reset itself, an edge before the synchronous reset acts,
+  // and reaches only the request flag and the state, so the fields stay whole.
+  assign frame_complete = frame_end && requests_enabled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_write <= 1'b0;
-    end else if (state == IDLE && frame_complete) begin
+    end else if (state == IDLE && frame_end) begin
       cfg_write <= command_write;
     end
   end
 
-  // Request, wait for the acknowledge, then answer
+  // Request, wait for the acknowledge, then answer. The request rises only
+  // while the acknowledge is low, because an fclk reset holds an acknowledge
+  // until fclk sees its request withdrawn, which an rclk reset may have done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -166,11 +175,13 @@ module xbar_ring_node (
         IDLE: begin
           if (frame_complete) begin
             state <= REQUEST;
-            cfg_req <= 1'b1;
+            cfg_req <= !cfg_ack;
           end
         end
         REQUEST: begin
-          if (cfg_ack) begin
+          if (!cfg_req) begin
+            cfg_req <= !cfg_ack;
+          end else if (cfg_ack) begin
             state <= RESPOND;
             cfg_req <= 1'b0;
           end
@@ -197,7 +208,7 @@ module xbar_ring_node (
       response_error <= 1'b0;
       response_data <= '0;
       response_flip <= 1'b0;
-    end else if (state == REQUEST && cfg_ack) begin
+    end else if (state == REQUEST && cfg_req && cfg_ack) begin
       response_error <= cfg_error;
       response_data <= cfg_write ? cfg_wdata : cfg_rdata;
       response_flip <= cfg_ring_inject && !is_shadow;

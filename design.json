@@ -68,7 +68,9 @@
       "tb/xbar_agents.sv",
       "tb/teslin_xbar_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -177,11 +177,13 @@ module teslin_xbar_tb;
   ring_agent      ring;
 
   string   test_name = "workload";
+  bit      setup_done;
   int      seed = 1;
   longint  edge_count = 0;
   longint  watchdog_edges = 200000;
   bit      hold_fclk_reset = 1;
   bit      hold_rclk_reset = 1;
+  bit      ring_drive_in_reset = 0;
   bit      reset_checks_armed = 0;
   bit      ring_reset_checks_armed = 0;
   bit      lockstep_expected = 0;
@@ -368,13 +370,21 @@ module teslin_xbar_tb;
       if (found >= 0) begin
         model.timeout_window_start.delete(found);
         model.timeout_window_end.delete(found);
+        model.timeout_pulse_edges.push_back(now);
       end else begin
         fail("fault_timeout pulse with no timeout due");
       end
     end
+    // Timeouts that expire in one cycle share a pulse
     for (int n = model.timeout_window_end.size() - 1; n >= 0; n--) begin
       if (model.timeout_window_end[n] < now) begin
-        fail($sformatf("no fault_timeout pulse between edges %0d and %0d", model.timeout_window_start[n], model.timeout_window_end[n]));
+        bit shared;
+        shared = 0;
+        foreach (model.timeout_pulse_edges[p])
+          if (model.timeout_window_start[n] <= model.timeout_pulse_edges[p] && model.timeout_pulse_edges[p] <= model.timeout_window_end[n])
+            shared = 1;
+        if (!shared)
+          fail($sformatf("no fault_timeout pulse between edges %0d and %0d", model.timeout_window_start[n], model.timeout_window_end[n]));
         model.timeout_window_start.delete(n);
         model.timeout_window_end.delete(n);
       end
@@ -484,6 +494,8 @@ module teslin_xbar_tb;
     check_faults();
     watch_probe();
     watch_flip();
+    for (int t = 0; t < 2; t++)
+      model.w_timer_cycle(t, t_wvalid[t], i_wvalid);
     for (int i = 0; i < 4; i++)
       initiators[i].sample(i_arready[i], i_awready[i], i_wready[i], i_rvalid[i], i_rid[i], i_rdata[i], i_rresp[i], i_rlast[i],
                            i_bvalid[i], i_bid[i], i_bresp[i]);
@@ -600,7 +612,7 @@ module teslin_xbar_tb;
       ring_edge_count++;
       #(ring_drive_delay * 1ns);
       rclk_rst_n = !hold_rclk_reset;
-      if (hold_rclk_reset)
+      if (hold_rclk_reset && !ring_drive_in_reset)
         ring.reset();
       else
         ring.drive(ring_edge_count + 1);
@@ -1570,14 +1582,12 @@ module teslin_xbar_tb;
     cfg_write(16'h0008, {16'd150, 16'd0});
     w[4] = write_burst(1, 8'h03, DDR_BASE + 40'h53_0000, 8);
     w[4].hold_after = 2;
-    w[4].w_timeout_ok = 1;
     waited = 0;
     while (w[4].sent < 2 && waited < 200) begin
       cycles(1);
       waited++;
     end
     mark = edge_count;
-    model.expect_timeout_pulse(w[4].present_edge + 150 - 4, mark + 150 + 40);
     waited = 0;
     while (w[4].sent < 8 && waited < 400) begin
       cycles(1);
@@ -2267,6 +2277,9 @@ module teslin_xbar_tb;
     wait_drained("random traffic", 60000);
   endtask
 
+  `include "xbar_path_runs.svh"
+  `include "xbar_timer_runs.svh"
+
   // Run selection
   initial begin
     model = new();
@@ -2321,22 +2334,191 @@ module teslin_xbar_tb;
     end
     power_on_reset();
 
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "firewall": run_firewall();
-      "ordering": run_ordering();
-      "wstall": run_wstall();
-      "timeout": run_timeout();
-      "ecc": run_ecc();
-      "lockstep": run_lockstep();
-      "reset_fclk": run_reset_fclk();
-      "reset_rclk": run_reset_rclk();
-      "test_mode": run_test_mode();
-      "random": run_random();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    setup_done = 1;
+  end
+
+  // Start the selected run. Each run has an initial block of its own, so that the simulator compiles it as a
+  // separate coroutine; one block for all of them grew too large to compile in reasonable time.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "firewall") begin
+      run_firewall();
+      phase_page_end();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ordering") begin
+      run_ordering();
+      phase_split_align();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "wstall") begin
+      run_wstall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "timeout") begin
+      run_timeout();
+      phase_late_accept();
+      run_timer_phases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ecc") begin
+      run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "lockstep") begin
+      run_lockstep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_fclk") begin
+      run_reset_fclk();
+      phase_cfg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_rclk") begin
+      run_reset_rclk();
+      phase_ring_cut();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "test_mode") begin
+      run_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "page_end") begin
+      phase_page_end();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "split_align") begin
+      phase_split_align();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "late_accept") begin
+      phase_late_accept();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "cfg_reset") begin
+      phase_cfg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ring_cut") begin
+      phase_ring_cut();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "wtimer_busy") begin
+      phase_wtimer_busy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "wtimer_pair") begin
+      phase_wtimer_pair();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "wtimer_address") begin
+      phase_wtimer_address();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "resp_timer") begin
+      phase_resp_timer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (!(test_name inside {"workload", "latency", "firewall", "ordering", "wstall", "timeout", "ecc", "lockstep", "reset_fclk", "reset_rclk", "test_mode", "random", "page_end", "split_align", "late_accept", "cfg_reset", "ring_cut", "wtimer_busy", "wtimer_pair", "wtimer_address", "resp_timer"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule

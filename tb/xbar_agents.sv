@@ -206,11 +206,13 @@ package xbar_agents_pkg;
     int          wready_percent;
     int          r_gap_percent;
     bit          ar_stall;
+    int          ar_accept_wait;
     bit          aw_stall;
     bit          w_stall;
     bit          r_dead;
     bit          b_dead;
     bit          reorder;
+    bit          wready_needs_address;
 
     logic [63:0] mem [logic [36:0]];
     target_read  reads [$];
@@ -245,11 +247,13 @@ package xbar_agents_pkg;
       wready_percent = 100;
       r_gap_percent = 0;
       ar_stall = 0;
+      ar_accept_wait = -1;
       aw_stall = 0;
       w_stall = 0;
       r_dead = 0;
       b_dead = 0;
       reorder = 0;
+      wready_needs_address = 0;
       ar_count = 0;
       aw_count = 0;
       r_beats = 0;
@@ -313,6 +317,18 @@ package xbar_agents_pkg;
       mem[word] = value;
     endfunction
 
+    // Whether the burst of the next W beat has had its address accepted
+    function bit w_address_accepted();
+      write_txn x;
+      if (model.w_pending[index].size() != 0 || model.w_order[index].size() == 0)
+        return 0;
+      x = model.w_order[index][0];
+      foreach (writes[n])
+        if (writes[n].txn == x)
+          return writes[n].accepted;
+      return 0;
+    endfunction
+
     function int clamp_limit(int limit);
       return (limit > 3) ? limit - 3 : 1;
     endfunction
@@ -327,7 +343,15 @@ package xbar_agents_pkg;
       target_write tw;
       w_beat       b;
       int          limit;
+      bit          w_accepted;
       handshake = 0;
+
+      // Handshakes owed over the cycle before this edge, none while the block holds the ready low
+      w_accepted = w_address_accepted();
+      owed = (reads.size() > 0 && rready === 1'b1) || (wvalid === 1'b1 && w_accepted);
+      foreach (writes[n])
+        if (writes[n].accepted && writes[n].last_done && bready === 1'b1)
+          owed = 1;
 
       // AR channel
       if (arvalid === 1'b1) begin
@@ -345,6 +369,7 @@ package xbar_agents_pkg;
           tr.beat = 0;
           reads.push_back(tr);
           ar_count++;
+          ar_accept_wait = -1;
           if (ar_timed)
             model.ar_blocked[index] = 0;
           ar_presented = 0;
@@ -389,8 +414,11 @@ package xbar_agents_pkg;
         end
       end
 
-      // W channel into the memory
+      // W channel into the memory, each beat only once its address is accepted
       if (wvalid === 1'b1 && !w_waiting) begin
+        if (!w_address_accepted())
+          fail($sformatf("%s W beat (wstrb %02h wlast %0d) presented before the address of its burst was accepted",
+                         target_name(index), wstrb, wlast));
         w_waiting = 1;
         w_first_edge = now;
       end
@@ -447,10 +475,6 @@ package xbar_agents_pkg;
       end
 
       // Mirror of the response timer
-      owed = (reads.size() > 0) || (wvalid === 1'b1);
-      foreach (writes[n])
-        if (writes[n].accepted && writes[n].last_done)
-          owed = 1;
       if (owed && !handshake)
         response_wait++;
       else
@@ -468,9 +492,13 @@ package xbar_agents_pkg;
       bit older;
       longint next_edge;
       next_edge = now + 1;
-      arready = !ar_stall && chance(arready_percent);
+      // Hold a delayed acceptance until the AR has waited its cycles
+      if (ar_accept_wait >= 0)
+        arready = ar_presented && ar_wait >= ar_accept_wait;
+      else
+        arready = !ar_stall && chance(arready_percent);
       awready = !aw_stall && chance(awready_percent);
-      wready = !w_stall && chance(wready_percent);
+      wready = !w_stall && chance(wready_percent) && (!wready_needs_address || w_address_accepted());
 
       if (!rvalid) begin
         if (r_current == null && !r_dead) begin
@@ -493,7 +521,7 @@ package xbar_agents_pkg;
         if (r_current != null && !r_dead && !chance(r_gap_percent)) begin
           rvalid = 1;
           rid = r_current.req.id;
-          rdata = peek(beat_address(r_current.req, r_current.beat));
+          rdata = peek(beat_address(r_current.req, r_current.beat)) & lane_bits(beat_lanes(r_current.req, r_current.beat));
           rresp = RESP_OKAY;
           rlast = (r_current.beat == int'(r_current.req.len));
         end

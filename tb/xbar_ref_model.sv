@@ -81,6 +81,28 @@ package xbar_ref_pkg;
     endcase
   endfunction
 
+  // Byte lanes that carry data in beat k of a burst on the 8-byte bus
+  function automatic logic [7:0] beat_lanes(request_t r, int beat);
+    logic [39:0] address;
+    int          lower;
+    int          upper;
+    logic [7:0]  lanes;
+    address = beat_address(r, beat);
+    lower = int'(address[2:0]);
+    upper = int'(address[2:0] & ~3'((1 << r.size) - 1)) + (1 << r.size) - 1;
+    lanes = '0;
+    for (int b = lower; b <= upper && b < 8; b++)
+      lanes[b] = 1'b1;
+    return lanes;
+  endfunction
+
+  function automatic logic [63:0] lane_bits(logic [7:0] lanes);
+    logic [63:0] bits;
+    for (int b = 0; b < 8; b++)
+      bits[8*b +: 8] = {8{lanes[b]}};
+    return bits;
+  endfunction
+
   // Mirror of the register file
   class xbar_config;
     logic [27:0] region_base  [INITIATORS][FW_REGIONS];
@@ -225,7 +247,7 @@ package xbar_ref_pkg;
       if (req.size > 3)
         return 0;
       bytes = (int'(req.len) + 1) << req.size;
-      if (req.burst == BURST_INCR && int'(req.addr[11:0]) + bytes > 4096)
+      if (req.burst == BURST_INCR && int'(req.addr[11:0] & ~12'((1 << req.size) - 1)) + bytes > 4096)
         return 0;
       for (int r = 0; r < FW_REGIONS; r++) begin
         attr = region_attr[initiator][r];
@@ -388,6 +410,8 @@ package xbar_ref_pkg;
     int         zero_strobe_allowance [TARGETS];
     longint     timeout_window_start [$];
     longint     timeout_window_end [$];
+    longint     timeout_pulse_edges [$];
+    int         w_wait [TARGETS];
     longint     isolation_window_start [TARGETS];
     longint     isolation_window_end [TARGETS];
     int         reads_done;
@@ -418,11 +442,13 @@ package xbar_ref_pkg;
         aw_blocked[t] = 0;
         isolated[t] = 0;
         zero_strobe_allowance[t] = 0;
+        w_wait[t] = 0;
         isolation_window_start[t] = -1;
         isolation_window_end[t] = -1;
       end
       timeout_window_start.delete();
       timeout_window_end.delete();
+      timeout_pulse_edges.delete();
       cfg.reset();
     endfunction
 
@@ -451,7 +477,7 @@ package xbar_ref_pkg;
           second = first;
           first.len = 8'(SPLIT_BEATS - 1);
           second.len = x.req.len - 8'(SPLIT_BEATS);
-          second.addr = x.req.addr + (40'(SPLIT_BEATS) << x.req.size);
+          second.addr = (x.req.addr & ~40'((1 << x.req.size) - 1)) + (40'(SPLIT_BEATS) << x.req.size);
           part = new(x, first, 0);
           ar_expect[t][x.initiator].push_back(part);
           part = new(x, second, SPLIT_BEATS);
@@ -519,8 +545,9 @@ package xbar_ref_pkg;
           fail($sformatf("%s R beat %0d: rresp %0d, target gave %0d", who, k, resp, x.resp[k]));
         if (data !== x.data[k])
           fail($sformatf("%s R beat %0d: rdata %016h, target gave %016h (%s)", who, k, data, x.data[k], request_text(x.req)));
-        if (x.has_expected && data !== x.expected[k])
-          fail($sformatf("%s R beat %0d: rdata %016h, written %016h", who, k, data, x.expected[k]));
+        if (x.has_expected && ((data ^ x.expected[k]) & lane_bits(beat_lanes(x.req, k))) !== '0)
+          fail($sformatf("%s R beat %0d: rdata %016h, expected %016h on lanes %02h (%s)", who, k, data, x.expected[k],
+                         beat_lanes(x.req, k), request_text(x.req)));
       end
       x.initiator_edge[k] = now;
       x.delivered++;
@@ -731,6 +758,39 @@ package xbar_ref_pkg;
     function void expect_timeout_pulse(longint first, longint last);
       timeout_window_start.push_back(first);
       timeout_window_end.push_back(last);
+    endfunction
+
+    // Beats taken from an initiator that the block has still to send
+    function int held_beats(int i);
+      write_txn x;
+      int       held;
+      held = 0;
+      foreach (write_order[i][n]) begin
+        x = write_order[i][n];
+        if (x.allowed && !isolated[x.target] && !x.w_timed_out && x.given > x.sent)
+          held += x.given - x.sent;
+      end
+      return held;
+    endfunction
+
+    // Mirror of the W timer of a target over the cycle before the coming edge.
+    // The target cannot see the initiator's port, so the count takes the owing
+    // initiator's wvalid and the beats it gave that no target has taken yet.
+    function void w_timer_cycle(int t, logic w_valid, logic initiator_w_valid [INITIATORS]);
+      write_txn x;
+      int       limit;
+      x = (w_order[t].size() > 0 && w_pending[t].size() == 0) ? w_order[t][0] : null;
+      if (x == null || isolated[t] || w_valid === 1'b1 || x.w_timeout_ok
+          || initiator_w_valid[x.initiator] === 1'b1 || held_beats(x.initiator) != 0) begin
+        w_wait[t] = 0;
+        return;
+      end
+      w_wait[t]++;
+      limit = int'(cfg.timeout[t][31:16]);
+      if (limit != 0 && w_wait[t] == ((limit > 3) ? limit - 3 : 1)) begin
+        x.w_timeout_ok = 1;
+        expect_timeout_pulse(now, now + 16);
+      end
     endfunction
 
     function void expect_isolation(int t, longint first, longint last);

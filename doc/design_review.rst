@@ -102,10 +102,12 @@ sign-off checks.
      - An initiator that stalls its W beats, or one dead target, gets a healthy
        target isolated by the completion timeout.
      - high
-     - The response timer counts only handshakes that the target owes. A
-       separate W-beat timeout completes the burst with WSTRB zero and answers
-       SLVERR without isolation.
-     - Protocol model; run ``timeout``.
+     - The response timer counts only handshakes that the target owes, up to
+       the pin handshake of the last R beat or the B. A separate W-beat timeout
+       completes the burst with WSTRB zero and answers SLVERR without
+       isolation.
+     - Protocol model; run ``timeout``, phases ``wtimer_busy`` (case C is this
+       case) and ``resp_timer``.
    * - R2-2
      - A write that times out before acceptance is answered before WLAST and
        leaves its beats without an owner.
@@ -163,15 +165,17 @@ sign-off checks.
        target that accepts late is isolated by the response timer.
      - medium
      - A W beat is owed only once its address is accepted, and the W output
-       presents no beat before that.
-     - Protocol model; run ``timeout`` (write acceptance timeout).
+       presents no beat before that, zero-strobe beats of the W timer included.
+     - Protocol model; run ``timeout`` (write acceptance timeout, phase
+       ``wtimer_address``).
    * - MC-3
      - ddr stalls ``wready`` on a long cluster0 write, and the W timer gives a
        healthy sram write SLVERR and zero strobes.
      - medium
      - The W timer counts only while the initiator that owes the beats
-       presents none.
-     - Protocol model; run ``timeout`` (stalled initiator).
+       presents none at its port and the block holds none of its beats.
+     - Protocol model; run ``timeout`` (stalled initiator, phases
+       ``wtimer_busy`` and ``wtimer_pair``).
    * - MC-4
      - New beats overtake beats stored in the replay buffer when ``wready``
        returns.

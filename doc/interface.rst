@@ -178,7 +178,7 @@ low eight bits are the initiator's ID.
 A read burst of more than 128 beats (an INCR burst with ``arlen`` of 128 or
 more) is sent to the target as two bursts with the same ID. The first has 128
 beats at the start address, and the second has the remaining beats at the start
-address plus 128 times the beat size. The initiator sees one burst, with
+address rounded down to the beat size, plus 128 times the beat size. The initiator sees one burst, with
 ``rlast`` on its last beat only.
 
 Ordering
@@ -235,9 +235,9 @@ A request is allowed when all of these hold:
 * at least one enabled region of its initiator contains the page of its start
   address, permits its direction (read or write) and, if the region is marked
   privileged, the request has ``axprot[0]`` set,
-* the burst does not cross a 4 KB boundary (an INCR burst whose start offset in
-  its page plus its length in bytes is over 4096; FIXED and WRAP bursts never
-  cross one),
+* the burst does not cross a 4 KB boundary (an INCR burst crosses one when its
+  start offset in its page, rounded down to the beat size, plus its length in
+  bytes is over 4096, and FIXED and WRAP bursts never cross one),
 * ``axsize`` is at most 3, the width of the data bus.
 
 Because no legal AXI burst crosses a 4 KB boundary, the start address decides
@@ -320,8 +320,10 @@ The response timer of a target counts consecutive cycles in which the target
 owes a handshake and gives none. The target owes one while it has an
 outstanding read, while it has a write whose beats have all been sent and whose
 B response has not come, and while a W beat of a burst whose address it has
-accepted is presented to it. Any R, B or W handshake at that target restarts the
-timer. A stalled initiator never makes a target owe anything, so it can't have a
+accepted is presented to it. It owes nothing once the last R beat or the B has
+been handshaked at its pins. A cycle in which the block holds ``rready`` low
+counts only for the writes that the target owes, and the block never holds
+``bready`` low. Any R, B or W handshake at that target restarts the timer. A stalled initiator never makes a target owe anything, so it can't have a
 healthy target isolated.
 
 The block keeps its record of every request it has sent, with its credit and its
@@ -341,9 +343,14 @@ target is discarded, and the remaining beats of every open write to it are
 taken from the initiators and dropped, including those of writes already
 answered by an acceptance timeout.
 
-The W timer of a target counts the cycles in which its W output waits for a
-beat of a burst whose address was sent and the initiator that owes the beat
-presents none at its port. If it reaches the response limit, the block
+The W timer of a target counts consecutive cycles, from the first cycle in
+which the burst's address is presented to the target, in which its W output
+has no beat and waits for the next beat of its oldest burst, the initiator that
+owes the beat presents none at its port, and the block holds none of that
+initiator's beats (in the port's input register, or in the W FIFO, replay
+buffer or W output register of either target). Any other cycle restarts it.
+The timer reads the port through its input register, so the timeout takes
+effect in the cycle after the count reaches the response limit. The block then
 completes the burst towards
 the target with beats of ``wstrb`` zero and ``wlast`` on the last (beats
 already sent keep their strobes), and answers
@@ -601,9 +608,13 @@ isolation included, to its reset value. While it is asserted, every
 ``fault_lockstep``, ``fault_isolated``, ``fault_ecc_corrected``,
 ``fault_ecc_uncorrected`` and ``fault_timeout`` are low. A request presented in
 the first cycle after the reset ends is served normally once ``awready`` or
-``arready`` rises.
+``arready`` rises. A ring access that an ``fclk`` reset alone meets returns the
+register's value and status from before or after the reset, never a mixture.
+An access that ``fclk`` applied before the reset is answered with the values
+from then.
 
-A reset of ``rclk`` alone stops the ring node, drops any frame in progress and
+A reset of ``rclk`` alone stops the ring node, drops any frame in progress,
+including one whose last byte is sampled after ``rclk_rst_n`` falls, and
 clears ``fault_ring``. The node leaves reset at the third ``rclk`` edge after
 ``rclk_rst_n`` rises. It takes a frame whose first byte is sampled at the fourth
 edge or later, and drops whole a frame that was already under way at the third. ``ring_out_valid`` is low while it is asserted. The

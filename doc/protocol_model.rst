@@ -344,10 +344,13 @@ here, and the interface specification should state it.
      - Rule in the models
    * - MC-2
      - A presented W beat counts for the response timer only once the address
-       of its burst has been accepted.
+       of its burst has been accepted (testbench run ``timeout``, phase
+       ``wtimer_address``).
    * - MC-3
      - The W timer of a target counts only cycles in which the initiator that
-       owes the beats presents no W beat at its port.
+       owes the beats presents no W beat at its port and the block holds none
+       of its beats (testbench run ``timeout``, phases ``wtimer_busy`` and
+       ``wtimer_pair``).
    * - MC-4
      - The switch stops taking W beats for a target only while the replay
        buffer can drain into the W FIFO. While the FIFO is full, new beats are

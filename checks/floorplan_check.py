@@ -343,14 +343,14 @@ def main():
                 else:
                     pins_of.setdefault(owner, {})[pin] = net
 
-        # Repair may put buffers or inverters into a chain, so look through them
+        # Repair may put buffers or inverters into a chain, clock inverters among them, so look through them
         def next_registers(net, depth=0):
             found = [owner for owner, pin in net if pin == "SI" and owner != "PIN"]
             if found or depth > 8:
                 return found
             for owner, pin in net:
                 master = layout.components.get(owner, {}).get("master", "")
-                if pin == "A" and re.match(r"(BUF|INV|HB)", master) and "Y" in pins_of.get(owner, {}):
+                if pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and "Y" in pins_of.get(owner, {}):
                     found += next_registers(pins_of[owner]["Y"], depth + 1)
             return found
 
@@ -359,7 +359,7 @@ def main():
                 return True
             for owner, pin in net:
                 master = layout.components.get(owner, {}).get("master", "")
-                if depth < 8 and pin == "A" and re.match(r"(BUF|INV|HB)", master) and "Y" in pins_of.get(owner, {}):
+                if depth < 8 and pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and "Y" in pins_of.get(owner, {}):
                     if reaches_port(pins_of[owner]["Y"], port, depth + 1):
                         return True
             return False

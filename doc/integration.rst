@@ -7,16 +7,16 @@ and time it there. The port list and behaviour are in the interface document,
 and the build, floorplan and budgets in the implementation plan.
 
 Every figure names the run that gave it. The runs are listed, each with its
-record, in the project's Runs document. The latest whole sign-off run is R2,
-a release run on commit 0faf02e (the layout of run F11), and its verdict is
-SIGNOFF FAIL, so the block is not signed off (section What was not checked).
+record, in the project's Runs document. The latest whole sign-off run is R3,
+on commit 36c6b4e (the layout of run F12), and its verdict is SIGNOFF FAIL, so
+the block is not signed off (section What was not checked).
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 262.2 by 164.2 um (43,047 um2), 1.6:1 with its long
-edge to the north (run F11). It holds 123,054 standard cells and twelve buffer
-macros (run F11). You place it with its north edge against the bridge row, which
+The block is a rectangle of 262.7 by 164.2 um (43,117 um2), 1.6:1 with its long
+edge to the north (run F12). It holds 123,910 standard cells and twelve buffer
+macros (run F12). You place it with its north edge against the bridge row, which
 abuts it there.
 
 .. list-table:: Pins by edge
@@ -92,14 +92,28 @@ Power
 Bumps
 ~~~~~
 
-``VDD`` and ``VSS`` enter the block on M9 from bumps on the straps. The power
-grid stage places 17 ``VDD`` and 16 ``VSS`` bump pads of 16 um, in three rows
-at y = 24.1, 74.1 and 124.1 um. The middle row is centred on the macro band.
-Within a row the pads stand 25 um apart and alternate between the nets, so each
-net lies on a 50 um grid (layout of run F11). The routed DEF carries the pads
-as pins of ``VDD`` and ``VSS`` on M9, and the power grid stage lists their
-centres in ``build/pdn/bumps.csv``. Put the package's bumps at those positions,
-or connect your grid to the same straps there.
+``VDD`` and ``VSS`` enter the block on M9 from bumps on a 50 um array. The
+power grid stage places 18 bump pads of 16 um in three rows and six columns,
+each column on the M9 straps of one net. No two bumps are closer than 50 um
+(layout of run F12).
+
+.. list-table:: Bump centres in the block, um
+   :header-rows: 1
+
+   * - Net
+     - x
+     - y
+   * - ``VDD``
+     - 6.33, 106.33, 206.33
+     - 24.385, 74.385, 124.385
+   * - ``VSS``
+     - 56.33, 156.33, 256.33
+     - 24.385, 74.385, 124.385
+
+The middle row is centred on the macro band. The routed DEF carries each pad as
+a pin of its net on M9, the width of the strap under it, and the power grid
+stage lists the centres in ``build/pdn/bumps.csv``. Put the package's bumps at
+those positions.
 
 Supply currents
 ~~~~~~~~~~~~~~~
@@ -113,15 +127,15 @@ Supply currents
      - At 1.25 times
      - Run
    * - Full load (every port streaming, every macro active)
-     - 86.35 mW, of which about 41.6 mW in the macros
-     - 123 mA, about 7.3 mA per ``VDD`` bump
+     - 86.4 mW (run T4, previous RTL), of which about 41.6 mW in the macros
+     - 123 mA, about 13.7 mA per ``VDD`` bump
      - 108 mW, 154 mA
-     - R2 (macro share from F5b)
+     - T4 (macro share from F5b)
    * - Shift (half the flip-flops toggling at 100 MHz)
-     - 13.4 mW
-     - 19 mA
-     - 16.75 mW, 24 mA
-     - F11 (own checks)
+     - 13.8 mW
+     - 20 mA
+     - 17.25 mW, 25 mA
+     - F12 (own checks)
 
 The currents are the power divided by the 0.7 V supply. The macro power rests
 on the specification's estimates of 3.0 mW for each 256x64 or 128x64 macro and
@@ -138,23 +152,25 @@ Static drop
      - ``VSS``
      - Limit
      - Run
-   * - Full load, at 86.35 mW
-     - 1.32% (9.24 mV)
-     - 1.06% (7.41 mV)
+   * - Full load (R3)
+     - 2.19% (15.3 mV)
+     - 2.36% (16.5 mV)
      - 2.4% at this power
-     - R2 (also F5b, F8 and F9)
-   * - Shift, at 1.25 times 13.4 mW
-     - 0.27% (1.91 mV)
-     - 0.27% (1.87 mV)
+     - R3
+   * - Shift, at 1.25 times 13.8 mW
+     - 0.48% (3.34 mV)
+     - 0.39% (2.71 mV)
      - 3%
-     - F11 (own checks)
+     - F12 (own checks)
 
 The block's limit is 3% at 1.25 times the full-load power, which is 2.4% at the
-full-load power itself. The drop of your grid and package adds to the block's.
-At 1.25 times full load the block's share is 1.65% on ``VDD`` and 1.33% on
-``VSS`` (the R2 figures scaled by 1.25), so if the chip holds the same 3%, your
-grid and package may drop at most 1.35% on ``VDD`` and 1.67% on ``VSS`` at the
-block's bumps.
+full-load power itself. Each net is fed at its 9 bumps of the 50 um array. The
+drop of your grid and package adds to the block's. At 1.25 times full load the
+block's share is 2.74% on ``VDD`` and 2.95% on ``VSS`` (the R3 figures scaled by
+1.25), so if the chip holds the same 3%, your grid and package may drop at most
+0.26% on ``VDD`` and 0.05% on ``VSS`` at the block's bumps. That leaves the
+package almost nothing, so plan the chip's budget for the block with this in
+mind.
 
 Peak shift current
 ~~~~~~~~~~~~~~~~~~
@@ -494,10 +510,15 @@ Note these points when you use the views:
 What was not checked
 --------------------
 
-* The block is not signed off. Release run R2 failed ``sdc`` alone: the
+* The block is not signed off. Run R3 failed ``slack`` on one capture hold
+  path at SS, short by 0.066 ps (``cluster1_awvalid`` into a lag register of
+  the shadow copy), and its constraint audits, goals and record had not ended when this was written. In release run R2, ``sdc`` failed on the
   shift port windows, which the locked limits read against the ``sclk`` pin
-  edge, while the constraints time each port against its own register (run
-  record T2 gives the fix and what it still breaks).
+  edge while the constraints time each port against its own register (run
+  record T2 gives the fix and what it still breaks), and R3's ``sdc`` adds
+  ``scan_en``'s window (section Test mode and scan enable).
+* DRC in R3 ran on the run's own 92 windows of the new layout; the wider
+  coverage below is that of F11's layout.
 * The macros' timing and power rest on typical views and the specification's
   estimates (section Buffer macro models).
 * DRC ran on 320 of the die's 459 windows over seven draws, all passing (runs

@@ -506,6 +506,46 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 
      - 
+   * - T4
+     - 54404ff
+     - probe: 50 um bump array and scan_en timed in shift and capture on the old RTL; power, ir, slack and electrical: drop 2.29% and 2.15%, slack 66 of 66 with scan_en at 3.3 to 3.9 ns after the fall, scan_en without a port buffer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`t4_bumps_and_scan_enable`
+   * - F12
+     - 36c6b4e
+     - make final with the mended RTL, 50 um bumps and scan_en timed; die 262.656 by 164.160 um; own checks: floorplan chain tracer mended in 88c4cca, check-views misses by 0.25 ps
+     - +3.1
+     - 0
+     - +6.5 at FF
+     - 132 tracks
+     - 0
+     - 123,910
+     - :doc:`r3_signoff`
+   * - R3
+     - 36c6b4e
+     - whole sign-off with --record on F12's layout, -j 12: 22 pass, slack fails on one capture hold path (-0.066 ps at SS); the audits, goals and record had not ended when this landed
+     - +12.2
+     - 0
+     - -0.066 (capture, SS)
+     - 
+     - DRC passed
+     - 123,910
+     - :doc:`r3_signoff`
+   * - C12
+     - 88c4cca
+     - CI from a clean clone with an empty HOME, beside R3: 11 passed, 0 failed, 33 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

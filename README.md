@@ -10,7 +10,7 @@ is built twice, and two checkers compare the copies in every cycle.
 
 ![Cell classes of the final layout, run F11](doc/images/layout_blocks.png)
 
-The picture is the final layout of run F11 (commit 0faf02e), drawn by
+The picture is the final layout of run F12 (commit 36c6b4e), drawn by
 `make picture-blocks` with the routing left out: the main copy (blue) with its
 port and lag stages (orange) under the AXI pins at the top, the twelve macros
 (grey) across the middle with the codecs, wrappers and clock cells (magenta),
@@ -18,29 +18,17 @@ and the shadow copy (green) at the bottom. A picture of the routing, from run
 F9, is in [doc/images/layout_routed.png](doc/images/layout_routed.png).
 
 **The design is not signed off, and release 1.0 has not been made.** The
-latest whole sign-off run, R2, is a release run on commit 0faf02e, on the
-layout that `make final` builds from it (run F11: a clean checkout gave the
-same DEF, netlist and SPEF). Its verdict is SIGNOFF FAIL: 27 checks pass, among
-them slack in all three modes at SS, TT and FF, electrical, clocks, constrained,
-exceptions, DRC, LVS, IR drop, equivalence, bench, coverage, mutants and the
-outline goal, and the project's own checks all pass on the same layout. Three
-checks fail:
+latest whole sign-off run, R3, ran with `--record` on commit 36c6b4e, on the
+layout that `make final` builds from it (run F12). Its verdict is given in
+[runs/r3_signoff.rst](runs/r3_signoff.rst) and below: when this landed R3 had not ended. By its 130th minute 22 checks had passed (among them bench, coverage, mutants, equiv, rtl, crossings, gatesim, electrical, corners, drc, lvs, power, ir and routing), and slack had failed on one capture hold path, 0.066 ps short at SS (pending). The constraint audits (clocks, sdc, constrained, exceptions), goals, faults and record were still running. The early run of the same constraints fails sdc on `scan_en`'s window, which stands in `signoff/pending`.
 
-* sdc: in shift mode the locked limit reads the port window of 0 to 2 ns
-  against the `sclk` edge at the block's pin, while the shift constraints time
-  each port against its own register's clock pin. The 17 scan and reset inputs
-  and the outputs therefore miss it by their register's `sclk` latency (up to
-  1.95 ns at SS). Probe T2 shows that timing them at the pin edge needs only
-  hold padding, except on `fclk_rst_n`, whose synchronizer sits in a late shift
-  group. Both items stand in `signoff/pending`.
-* faults: the planted one-stage synchronizer was refused by the floorplan's
-  die-width check. Commit 3f0a62e mends its build, and crossings then catches
-  it; no release run has judged that yet.
-* record: the exceptions cover 24 more endpoints than run F9 recorded; the next
-  whole run records this layout's figures.
-
-The RTL is frozen at commit 5a2b890 (declared at 5ab1607): from here on an RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 5a2b890 (declared at 5ab1607). Commit 1e78c44
+changes it to mend nine faults that tests at the ports found (the W timer,
+two W timeouts in one cycle, late-accepted reads, zero-strobe beats before
+the address, the response timer after the last handshake, a ring frame cut by
+`rclk_rst_n`, a ring response across an `fclk` reset, the split read's second
+address and the 4 KB rule), each with a testbench phase that fails before its
+mend ([tb/README.rst](tb/README.rst)).
 
 The flow tools and their versions are listed in [tools/README.rst](tools/README.rst);
 the rest of the project calls them through `tools/tools.mk`.
@@ -48,63 +36,66 @@ the rest of the project calls them through `tools/tools.mk`.
 ## Targets and results
 
 Every figure names its run and commit; the runs are listed in
-[runs/index.rst](runs/index.rst), each with its record. F11 is the layout that
-`make final` builds from commit 0faf02e (a clean checkout gave the same DEF,
-netlist and SPEF), R2 the whole sign-off run on it with the release bars, and
-the own checks ran on it with `make signoff-checks`.
+[runs/index.rst](runs/index.rst), each with its record. F12 is the layout that
+`make final` builds from commit 36c6b4e, R3 the whole sign-off run on it with
+`--record`, and the own checks ran on it with `make signoff-checks`.
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | setup +7.0 ps at SS, +141 ps at TT, +201 ps at FF; hold +25.6 ps at SS, +17.3 ps at TT, +9.3 ps at FF. The worst setup path is `bridge_wvalid` into the W skid buffer (runs/r2_release.rst, section Func setup margin) | R2 | 0faf02e |
-| Setup and hold, shift and capture, SS, TT and FF | slack 0 | shift setup +6.52 ns at SS, hold +25.6 ps at SS, +17.4 ps at TT, +9.3 ps at FF; capture setup +6.91 ns at SS, hold +22.4 ps at SS, +15.2 ps at TT, +9.3 ps at FF | R2 | 0faf02e |
-| Port windows in shift, against the sclk pin edge (locked limit) | 0 to 2 ns | fail (pending): 17 inputs read up to 1.95 ns late and the outputs of 329 port groups up to 1.95 ns early against the pin edge at SS, since the constraints time each port against its own register's clock pin; probe T2 gives the fix, and the fclk_rst_n recovery bound that it still breaks (-3.54 ns at SS) | R2 | 0faf02e |
-| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | 1.32% VDD (9.24 mV), 1.06% VSS (7.41 mV) at 86.35 mW | R2 | 0faf02e |
-| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.27% VDD, 0.27% VSS at 1.25 times 13.4 mW | F11 | 0faf02e |
-| fclk skew, func (own script) | 80 ps | 68.9 ps at SS, 35.6 ps at FF, extracted, macro clock pins included | F11 | 0faf02e |
-| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 717 to 889 ps at SS, 428 to 537 ps at FF | F11 | 0faf02e |
+| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | setup +12.2 ps at SS, +152 ps at TT, +207 ps at FF; hold +2.2 ps at SS, +10.6 ps at TT, +9.4 ps at FF. The worst setup path ends in cluster2's W skid buffer | R3 | 36c6b4e |
+| Setup and hold, shift and capture, SS, TT and FF | slack 0 | shift setup +85.6 ps at SS (scan_en to an SE pin), hold +35.5 ps at SS, +24.4 ps at TT, +13.2 ps at FF; capture setup +38.5 ps at SS, hold **-0.066 ps at SS** (one port path, pending), +6.5 ps at TT, +7.1 ps at FF | R3 | 36c6b4e |
+| scan_en window (interface) | timed to the roots, SE pins and macro clock gates | 3.3 to 3.9 ns after sclk falls, held by the shift and capture constraints (slack above); the locked port window of 0 to 2 ns after the edge is missed by design (pending, reason in `signoff/pending`) | R3, T4 | 36c6b4e, 54404ff |
+| Port windows in shift, against the sclk pin edge (locked limit) | 0 to 2 ns | fail (pending) as in R2: the constraints time each port against its own register's clock pin; probe T2 gives the fix, and the fclk_rst_n recovery bound that it still breaks | R2 | 0faf02e |
+| Bumps | 50 um pitch | 18 bumps (9 VDD, 9 VSS) in three rows and six columns, 50 um apart | F12 | 36c6b4e |
+| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | 2.19% VDD, 2.36% VSS (R3's power check passed; its figure was not yet read when this landed, and T4 gave 86.4 mW on the previous RTL) | R3 | 36c6b4e |
+| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.48% VDD, 0.39% VSS at 1.25 times the shift power | F12 | 36c6b4e |
+| fclk skew, func (own script) | 80 ps | 62.4 ps at SS, 37.8 ps at FF, extracted, macro clock pins included | F12 | 36c6b4e |
+| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 759 to 941 ps at SS, 450 to 554 ps at FF | F12 | 36c6b4e |
 | Peak shift current, staggered against aligned (estimate) | (the reason for the stagger) | 59.1 against 186.0 mA on VDD at SS, 155.5 against 488.7 mA at FF, in 50 ps bins | E1 | 1d5b6ad |
-| SLVT share of cells (own script) | at most 28% | 6.69% (8,238 of 123,054) | F11 | 0faf02e |
-| Hold buffers (own script) | under 8% of cell area | 2.76% (6,336 buffers) | F11 | 0faf02e |
-| North pin order (own script) | the bridge row's order, exact | 1,900 north pins at the positions of the committed pin order; the floorplan check fails on two swapped pins | F11 | 0faf02e |
-| Hand-off views (own script) | within 2 ps or 1% of flat timing | LEF, Liberty pins and 64 port timing figures at SS and FF agree, the largest difference 0.83 ps | F11 | 0faf02e |
-| Scan shift through every chain (own script) | every chain | 16 chains of 1,595 registers on the routed netlist | F11 | 0faf02e |
-| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass on the routed netlist | F11 | 0faf02e |
-| No control output unknown after reset (own script) | none | none of the 77 control outputs in 400 cycles, in the four-state RTL simulation; the check fails with `cluster0_rvalid` or `cluster0_bvalid` left unknown. Before 0530248 the check dropped `cluster0_awready`, `wready` and `bvalid`, so F11's pass covered 74 of them | local run on 0530248 (`make check-reset-unknowns check-reset-unknowns-case`) | 0530248 |
-| Outline at RTL freeze (goal) | at most 43,300 um2 | 43,047 um2 (262.2 by 164.2 um) | R2 | 0faf02e |
-| Utilization at placement | 53% | 53.53% as placement starts | F11 | 0faf02e |
-| Placed cells | about 50,000 (estimate) | 123,054 after routing and both hold stages; missed (pending, cause in doc/plan.rst, section Size) | F11 | 0faf02e |
-| Read and write beats per cycle | 2.0 each | 2.00 and 2.00 | F3, F6 | 21d7e89, 737f880 |
-| Request, read data and fault latency | at most 4, 6 and 4 cycles | 4, 4 and 3 | F3, F6 | 21d7e89, 737f880 |
-| Coverage of the RTL | 90% of lines and of branches | 100% of lines, 99.5% of branches (V1); coverage check passed in R2 | V1, R2 | 5ab1607, 0faf02e |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 (V1); mutants check passed in R2 | V1, R2 | 5ab1607, 0faf02e |
-| Full-scan chains | 16, balanced within 5% | 16 of 1,595 registers, four x-groups | F11 | 0faf02e |
-| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed with scan_en held at 0; rtl rests 408 of 78,819 compare points on 20,000 random cycles | R2 | 0faf02e |
-| DRC and LVS | no class beyond a stock block's | DRC passed on every draw, the run's own 92 windows and seeds 1 to 6, which cover 320 of the 459 windows (69.7%); LVS passed (metal traced to every pin, macros as black boxes) | R2, D1 | 0faf02e |
-| Electrical: slew, capacitance, fanout | Liberty's and the SDC's limits | pass; worst slew 275.6 ps at SS against 320 | R2 | 0faf02e |
-| Release faults | each planted hazard caught | two of three caught (shift groups on one tap by the shift offsets check, a masked compared bit by the lockstep bench run); the one-stage synchronizer's build failed at the floorplan's die-width check, mended in 3f0a62e and then caught by crossings in a scratch clone, not yet by a release run | R2 | 0faf02e |
-| CI time | aim at 20 minutes | 10.6 minutes alone (C11), 14.2 minutes on a loaded machine (C10); 11 of 11 steps | C11, C10 | cffe173, 6e3343c |
+| SLVT share of cells (own script) | at most 28% | 8.46% (10,488 of 123,910) | F12 | 36c6b4e |
+| Hold buffers (own script) | under 8% of cell area | 2.72% (6,346 buffers) | F12 | 36c6b4e |
+| North pin order (own script) | the bridge row's order, exact | 1,900 north pins at the positions of the committed pin order, generated for the 262.656 um die | F12 | 36c6b4e |
+| Hand-off views (own script) | within 2 ps or 1% of flat timing | **fail**: LEF and pins agree; of the port timing figures, `ddr_arready` setup at SS is -116.28 ps in the Liberty model and -114.03 ps flat, 2.25 ps apart; the rest agree within 0.83 ps | F12 | 36c6b4e |
+| Scan shift through every chain (own script) | every chain | 16 chains, 25,561 registers, on the routed netlist | F12 | 36c6b4e |
+| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass with scan_en switched 3.3 and 3.9 ns after sclk falls, on the routed netlist with only the delay line's cells delayed | F12 | 36c6b4e |
+| No control output unknown after reset (own script) | none | none of the 77 control outputs in 400 cycles, four-state RTL simulation | F12 | 36c6b4e |
+| Outline (goal) | at most 43,300 um2 | 43,117 um2 (262.7 by 164.2 um) | F12 | 36c6b4e |
+| Utilization at placement | 53% | 53.50% as placement starts | F12 | 36c6b4e |
+| Placed cells | about 50,000 (estimate) | 123,910 standard cells after routing and both hold stages; missed (pending, cause in doc/plan.rst, section Size) | F12 | 36c6b4e |
+| Read and write beats per cycle; request, read data and fault latency | 2.0 each; at most 4, 6 and 4 cycles | bench passed, 17 of 17 items, in R3; R3's goals check had not ended when this landed. F3 and F6 (21d7e89, 737f880) gave 2.00 and 2.00 beats, and 4, 4 and 3 cycles | R3 | 36c6b4e |
+| Coverage of the RTL | 90% of lines and of branches | coverage check passed | R3 | 36c6b4e |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | mutants check passed | R3 | 36c6b4e |
+| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed with scan_en held at 0; rtl rests 726 of 78,942 compare points on 20,000 random cycles | R3 | 36c6b4e |
+| DRC and LVS | no class beyond a stock block's | DRC passed on the run's 92 windows of 459; LVS passed (metal traced to every pin, macros as black boxes) | R3 | 36c6b4e |
+| Electrical: slew, capacitance, fanout | Liberty's and the SDC's limits | pass, 19 of 19 items, `scan_en` with its port buffer | R3 | 36c6b4e |
+| Release faults | each planted hazard caught | not run since R2 (a release run plants them) | R2 | 0faf02e |
+| CI time | aim at 20 minutes | 33 minutes beside the sign-off run R3 (C12), 11 of 11 steps; 10.6 minutes alone on cffe173 (C11) | C12, C11 | 88c4cca, cffe173 |
 
 ## Open items
 
-The misses of the command stand in `signoff/pending`, and the project's own
-row there gives the placed cells (123,054 against the estimate of about 50,000;
-the recoverable excess is an area job after release 1.0). Also open:
+The misses of the command stand in `signoff/pending`: the placed cells
+(123,910 against the estimate of about 50,000; the recoverable excess is an
+area job after release 1.0), the shift port windows, `scan_en`'s window
+against the locked port window, and the capture hold miss of 0.066 ps on one
+port path (next step: an ECO stage that delays that one D pin). Also open:
 
-* Func setup at SS is met by 7.0 ps (R2), on `bridge_wvalid` into a W skid
-  buffer; `runs/r2_release.rst` says what sets it and what could recover about
-  60 ps without an RTL change.
-* The lockstep bench run flips only three of the 1,392 compared bits
+* The hand-off views check fails on one figure by 0.25 ps over its tolerance
+  (`ddr_arready` setup at SS, above); not yet looked into.
+* Func setup at SS is met by 12.2 ps (R3) and func hold by 2.2 ps at SS.
+* The static drop on VSS is 2.36% against 2.4% at full load (R3): the 50 um
+  array has 18 bumps where the 25 um columns had 33.
+* If a target never accepts a write address, the initiator's beats stay in
+  that target's W FIFO, and they then count as held by the block, so the other
+  target's W timer cannot time out a stall of that initiator. It needs a dead
+  target and a stalled initiator together.
+* The scan mode switch check delays only the delay line's cells, so the
+  window's ends rest on the constraints' timing, not on the simulation.
+* R3 had not ended when this landed, so `runs/signoff.csv` still holds run
+  F9's figures, and R3's constraint audits, goals and record are not judged
+  here.
+* The lockstep bench run flips only three of the 1,392 compared bits, and the
+  testbench's timer mirrors predict expiries up to three cycles early
   ([tb/README.rst](tb/README.rst), section Known weaknesses).
-* `runs/signoff.csv` holds run F9's figures until the next whole run records
-  this layout's.
-* The timeout, ring-crossing, firewall and split-read faults of the RTL found
-  at the ports (W timer, W timeouts in one cycle, late-accepted reads, zero-strobe
-  beats before the address, response timer after the last handshake, a ring
-  frame cut by `rclk_rst_n`, a ring response across an `fclk` reset, the split
-  read's second address and the 4 KB rule) are not yet mended. Neither are the
-  50 um bump array and the timing of `scan_en` in shift and capture. The
-  interface text that changes with those mends is not yet in
-  [doc/interface.rst](doc/interface.rst), whose other statements are current.
 
 ## Release 1.0
 

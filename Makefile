@@ -216,7 +216,7 @@ bench:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CHECKS := check-offsets check-pin-order floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
                   check-slvt-share check-hold-share check-ir-shift check-views
-SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=capture_hold OFFSET_STAGE=capture_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
+SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=port_hold OFFSET_STAGE=port_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
 # Cores for the sign-off run: its DRC windows, timing corners and netlist simulations run side by side
 SIGNOFF_JOBS ?= 12
 

@@ -3,7 +3,7 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 # The routed database of the stage that the final layout is copied from
-HANDOFF_SOURCE_DB := $(CAPTURE_HOLD_DB:.def=.odb)
+HANDOFF_SOURCE_DB := $(PORT_HOLD_DB:.def=.odb)
 HANDOFF_PIN_ORDER ?= flow/pins/$(TOP)_north_pins.csv
 
 HANDOFF_DB := $(HANDOFF_DIR)/$(TOP).odb

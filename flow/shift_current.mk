@@ -1,6 +1,6 @@
 # Peak shift current
 
-CURRENT_STAGE ?= capture_hold
+CURRENT_STAGE ?= port_hold
 CURRENT_DIR = $(BUILD)/$(CURRENT_STAGE)/shift_current
 CURRENT_GROUPS = $(shell sed -n 's/^set scan_groups \([0-9]*\)$$/\1/p' flow/scripts/settings.tcl)
 SHIFT_CURRENT = $(STAGE_ENV) CURRENT_STAGE='$(CURRENT_STAGE)' $(PNR_RUN) flow/scripts/shift_current.tcl

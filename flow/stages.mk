@@ -172,6 +172,15 @@ capture-hold: $(CAPTURE_HOLD_DB)
 $(eval $(call stage,capture_hold,$(FLOW_SCRIPTS)/capture_hold.tcl,$(SHIFT_HOLD_DB) $(SDC_CAPTURE) \
     $(FLOW_SCRIPTS)/capture_hold.tcl))
 
+# Hold of the input ports' paths in func and capture, timed one mode and corner a session, as a third ECO stage
+PORT_HOLD_DB := $(BUILD)/port_hold/$(TOP).def
+
+.PHONY: port-hold
+port-hold: $(PORT_HOLD_DB)
+
+$(eval $(call stage,port_hold,$(FLOW_SCRIPTS)/port_hold.tcl,$(CAPTURE_HOLD_DB) $(SDC_FILES) \
+    $(FLOW_SCRIPTS)/port_hold.tcl $(FLOW_SCRIPTS)/port_hold_timing.tcl))
+
 # The final layout: the routed DEF, its netlist and parasitics, and the GDS streamed with the kit's cell layouts. The
 # buffer macros have no layout in the kit and stay as their LEF views.
 FINAL_DIR := $(BUILD)/final
@@ -204,9 +213,9 @@ $(FINAL_DIR)/layout.png: $(FINAL_DEF) $(FLOW_SCRIPTS)/image.tcl
 	BUILD_DIR='$(abspath $(BUILD))' PLATFORM_DIR='$(PLATFORM_DIR)' IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/image.tcl 2>&1 | tee $(FINAL_DIR)/image.log
 
-$(FINAL_DEF): $(CAPTURE_HOLD_DB)
+$(FINAL_DEF): $(PORT_HOLD_DB)
 	@mkdir -p $(@D)
-	cp $(BUILD)/capture_hold/$(TOP).v $(BUILD)/capture_hold/$(TOP).spef $(@D)/
+	cp $(BUILD)/port_hold/$(TOP).v $(BUILD)/port_hold/$(TOP).spef $(@D)/
 	cp $< $@
 
 $(FINAL_GDS): $(FINAL_DEF) $(FLOW_SCRIPTS)/stream_gds.py
@@ -242,4 +251,4 @@ check-offsets-case: $(FINAL_DIR)/offsets.toml
 	@! $(MAKE) --no-print-directory check-offsets OFFSET_LIST=$(FINAL_DIR)/offsets_case.toml
 
 clean::
-	rm -rf $(BUILD)/route $(BUILD)/shift_hold $(BUILD)/capture_hold $(FINAL_DIR)
+	rm -rf $(BUILD)/route $(BUILD)/shift_hold $(BUILD)/capture_hold $(BUILD)/port_hold $(FINAL_DIR)

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage [expr {[info exists ::env(CURRENT_STAGE)] ? $::env(CURRENT_STAGE) : "capture_hold"}]
+set stage [expr {[info exists ::env(CURRENT_STAGE)] ? $::env(CURRENT_STAGE) : "port_hold"}]
 set corner [expr {[info exists ::env(CURRENT_CORNER)] ? $::env(CURRENT_CORNER) : "slow"}]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$root/flow/sdc/${design}_shift.sdc"}]
 set output_file $::env(CURRENT_OUT)

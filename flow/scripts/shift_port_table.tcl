@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage [expr {[info exists ::env(SHIFT_PORTS_STAGE)] ? $::env(SHIFT_PORTS_STAGE) : "capture_hold"}]
+set stage [expr {[info exists ::env(SHIFT_PORTS_STAGE)] ? $::env(SHIFT_PORTS_STAGE) : "port_hold"}]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$root/flow/sdc/${design}_shift.sdc"}]
 set run_name $::env(SHIFT_PORTS_RUN)
 set output_file $::env(SHIFT_PORTS_RST)

@@ -15,8 +15,8 @@ Placement and pins
 ------------------
 
 The block is a rectangle of 262.7 by 164.2 um (43,117 um2), 1.6:1 with its long
-edge to the north (run F12). It holds 123,910 standard cells and twelve buffer
-macros (run F12). You place it with its north edge against the bridge row, which
+edge to the north (run F13). It holds 123,914 standard cells and twelve buffer
+macros (run F13). You place it with its north edge against the bridge row, which
 abuts it there.
 
 .. list-table:: Pins by edge
@@ -95,7 +95,7 @@ Bumps
 ``VDD`` and ``VSS`` enter the block on M9 from bumps on a 50 um array. The
 power grid stage places 18 bump pads of 16 um in three rows and six columns,
 each column on the M9 straps of one net. No two bumps are closer than 50 um
-(layout of run F12).
+(layout of run F13).
 
 .. list-table:: Bump centres in the block, um
    :header-rows: 1
@@ -135,7 +135,7 @@ Supply currents
      - 13.8 mW
      - 20 mA
      - 17.25 mW, 25 mA
-     - F12 (own checks)
+     - F13 (own checks)
 
 The currents are the power divided by the 0.7 V supply. The macro power rests
 on the specification's estimates of 3.0 mW for each 256x64 or 128x64 macro and
@@ -152,21 +152,21 @@ Static drop
      - ``VSS``
      - Limit
      - Run
-   * - Full load (R3)
+   * - Full load (R4)
      - 2.19% (15.3 mV)
      - 2.36% (16.5 mV)
      - 2.4% at this power
-     - R3
+     - R4
    * - Shift, at 1.25 times 13.8 mW
      - 0.48% (3.34 mV)
      - 0.39% (2.71 mV)
      - 3%
-     - F12 (own checks)
+     - F13 (own checks)
 
 The block's limit is 3% at 1.25 times the full-load power, which is 2.4% at the
 full-load power itself. Each net is fed at its 9 bumps of the 50 um array. The
 drop of your grid and package adds to the block's. At 1.25 times full load the
-block's share is 2.74% on ``VDD`` and 2.95% on ``VSS`` (the R3 figures scaled by
+block's share is 2.74% on ``VDD`` and 2.95% on ``VSS`` (the R4 figures scaled by
 1.25), so if the chip holds the same 3%, your grid and package may drop at most
 0.26% on ``VDD`` and 0.05% on ``VSS`` at the block's bumps. That leaves the
 package almost nothing, so plan the chip's budget for the block with this in
@@ -243,13 +243,13 @@ A clock multiplexer in the block selects ``sclk`` for every register while
      - FF
      - Run
    * - ``fclk``, mean arrival at all registers
-     - 399.5 ps
-     - 224.9 ps
-     - F11 (own checks)
+     - 412.4 ps
+     - 232.9 ps
+     - F13 (own checks)
    * - ``fclk``, skew between all registers
-     - 68.9 ps
-     - 35.6 ps
-     - F11 (own checks)
+     - 62.4 ps
+     - 37.8 ps
+     - F13 (own checks)
    * - ``fclk``, mean arrival at the port registers, and their spread about it
      - 400 ps, within 19.9 ps
      - 226 ps, within 10.3 ps
@@ -263,9 +263,9 @@ A clock multiplexer in the block selects ``sclk`` for every register while
      - 214 ps, within 10.4 ps
      - R2
    * - ``sclk`` in ``shift``, mean arrival in groups 0 to 3
-     - 291, 1,121, 1,952 and 2,737 ps
-     - 159, 652, 1,149 and 1,620 ps
-     - F11 (E1's script)
+     - 284, 1,162, 2,035 and 2,886 ps
+     - 157, 673, 1,184 and 1,693 ps
+     - F13 (own checks)
 
 The Liberty models of the hand-off give the port timing with the clock
 latency included, so you need the table only to balance your own clock tree
@@ -495,6 +495,14 @@ Note these points when you use the views:
   block's instance at the top, as ``check-views`` does, or its clock-to-output
   delays read about 5% short (768.6 against 806.4 ps at ``cluster0_rvalid`` at
   SS on F9's layout, in the check's development).
+* On F13's layout the check fails on one figure: the SS model gives
+  ``ddr_arready`` a setup time of -116.28 ps where flat timing gives
+  -114.03 ps, so the model lets that input arrive 2.25 ps later than the block
+  allows. Flat timing of the falling input ends worst at
+  ``u_target_reads.outstanding[1]``; the model's arc holds the figure of the
+  next endpoint, ``entry_discard[2]``. Give ``ddr_arready`` 2.3 ps more setup
+  margin at the top than the SS model asks. Every other figure of the check
+  agrees within 0.83 ps.
 * The models leave out exceptions with ``-through`` or ``-to``, which here are
   the ``scan_out`` maximum delay and its hold false path, so the ``func``
   models may be tight at ``scan_out``.
@@ -517,8 +525,6 @@ What was not checked
   edge while the constraints time each port against its own register (run
   record T2 gives the fix and what it still breaks), and R3's ``sdc`` adds
   ``scan_en``'s window (section Test mode and scan enable).
-* DRC in R3 ran on the run's own 92 windows of the new layout; the wider
-  coverage below is that of F11's layout.
 * The macros' timing and power rest on typical views and the specification's
   estimates (section Buffer macro models).
 * DRC ran on 320 of the die's 459 windows over seven draws, all passing (runs

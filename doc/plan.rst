@@ -7,8 +7,8 @@ application-domain bridge reach the LPDDR5X controller and the system SRAM
 through it, at 1.0 GHz in ASAP7. All logic except the twelve SRAM macros and the
 ECC codecs is built twice. The main copy drives the ports, a shadow copy repeats
 its work one cycle later, and two checkers compare the copies every cycle. The
-block is one flat level, ``teslin_xbar``, of 123,054 standard cells and 12
-macros after routing and both hold stages (run F11). The specification's
+block is one flat level, ``teslin_xbar``, of 123,914 standard cells and 12
+macros after routing and the three hold stages (run F13). The specification's
 estimate of about 50,000 placed cells is missed, for the reasons that the Size
 section gives.
 
@@ -275,8 +275,14 @@ modes add. ``shift_hold`` times the shift mode, where each group takes ``sclk``
 through its tap, and pads the chains and the scan ports. ``capture_hold`` then
 times the capture mode, where ``sclk`` clocks the registers of both trees alike,
 and pads the paths between them, chiefly the ring node's frame and the
-configuration response, and the scan links between the trees in group 0. The
-final layout is that of ``capture_hold``.
+configuration response, and the scan links between the trees in group 0. It
+leaves the input ports' paths alone, since its session, with both corners
+loaded, reads them tens of picoseconds short. A third ECO stage,
+``port_hold``, times those paths in func and capture at SS and FF, one mode and
+one corner a session on the written parasitics, and puts one delay cell
+(``BUFx2``) on the branch of each register pin that an input port reaches with
+under 10 ps of hold, within that pin's func setup slack; on F13's layout it
+padded four such pins. The final layout is that of ``port_hold``.
 
 Floorplan and power
 -------------------
@@ -331,6 +337,11 @@ the macros (run F9), at 53%.
 Fill, decap and tap cells are not counted. The die is 262.2 by 164.2 um and
 the core 255.3 by 159.8 um, and the utilization is 53.53% as placement starts
 (runs F8 and F9).
+
+The table is that of the frozen RTL. The mended RTL of commit 1e78c44 gives
+123,910 standard cells after the capture hold stage (run F12) on a die one
+macro grid step wider, 262.656 by 164.160 um, and the port hold stage adds
+four delay cells, for 123,914 (run F13).
 
 The split by unit comes from a synthesis of the frozen RTL with every module
 kept and logic optimized across their borders (run S3). It counts 104,108

@@ -528,7 +528,7 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - :doc:`r3_signoff`
    * - R3
      - 36c6b4e
-     - whole sign-off with --record on F12's layout, -j 12: 22 pass, slack fails on one capture hold path (-0.066 ps at SS); the audits, goals and record had not ended when this landed
+     - whole sign-off with --record on F12's layout, -j 12: 22 pass, slack fails on one capture hold path (-0.066 ps at SS); ended by the session's stop after rtl, so the audits, goals, faults and record gave no verdict
      - +12.2
      - 0
      - -0.066 (capture, SS)
@@ -546,6 +546,36 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 
      - 
+   * - F13
+     - 510dec3
+     - make final with the port hold ECO stage (8baae30) on F12's build: 4 input-port register pins padded with one BUFx2 each; own checks pass but check-views (the same 0.25 ps miss, cause found)
+     - +7.3 (OpenROAD, func SS)
+     - 0
+     - +11.5 at FF (port paths, capture)
+     - 
+     - 0
+     - 123,914
+     - :doc:`r4_signoff`
+   * - R4
+     - 510dec3
+     - whole sign-off with --record on F13's layout, -j 12: SIGNOFF FAIL: 26 pass, slack passes (66 of 66), clocks fails on sclk port skew in shift (1.30 ns at SS against 0.5, 11,992 of 23,874 port registers, the SE pins that scan_en now reaches), sdc open on the pending shift port windows and scan_en's window; record written
+     - +12.2
+     - 0
+     - +11.7 (capture, FF)
+     - 
+     - DRC passed
+     - 123,914
+     - :doc:`r4_signoff`
+   * - D2
+     - 510dec3
+     - drc alone with seeds 1 to 12 on F13's layout: every draw passes; with R4's draw 371 of 459 windows (80.8%)
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - :doc:`d2_drc_coverage`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -38,7 +38,8 @@ Sign-off
    PASS  macros, parasitics, gatesim (24 of 24), electrical (19 of 19), corners, drc, mutants, power, routing, ir, rtl
    FAIL  slack        65 of 66 items passed, 2262 s
            fail hold/capture/SS: -6.6e-05 ns (at least 0), cluster1_awvalid to shadow_inputs[1260]$_DFF_P_/D; 1 of 77351 endpoints miss
-   (clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended in the run's 130th minute, when this record was written)
+   (clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended in the run's 130th minute; the
+   session's stop then ended the run after rtl passed, so they never gave a verdict and runs/signoff.csv was not written)
 
 .. list-table:: Worst slack by mode and corner, ps (from R3's timing tables)
    :header-rows: 1
@@ -76,7 +77,7 @@ The worst setup in shift and capture is now ``scan_en`` to an SE pin, timed
 from 3.9 ns after ``sclk`` falls. The one hold miss is a port path that the
 capture hold stage leaves unpadded on purpose (its own extraction reads port
 paths about 60 ps short, and a buffer at the port's driver would delay the same
-path in func); it stands in ``signoff/pending`` with the ECO that would mend it.
+path in func). The port hold stage of commit 8baae30 mends it (run R4).
 
 The static drop at full load is 2.19% on ``VDD`` and 2.36% on ``VSS`` against
 2.4%, fed over the 9 pins of each net, against 1.32% and 1.06% with the 33

@@ -7,8 +7,8 @@ and time it there. The port list and behaviour are in the interface document,
 and the build, floorplan and budgets in the implementation plan.
 
 Every figure names the run that gave it. The runs are listed, each with its
-record, in the project's Runs document. The latest whole sign-off run is R3,
-on commit 36c6b4e (the layout of run F12), and its verdict is SIGNOFF FAIL, so
+record, in the project's Runs document. The latest whole sign-off run is R4,
+on commit 510dec3 (the layout of run F13), and its verdict is SIGNOFF FAIL, so
 the block is not signed off (section What was not checked).
 
 Placement and pins
@@ -518,17 +518,19 @@ Note these points when you use the views:
 What was not checked
 --------------------
 
-* The block is not signed off. Run R3 failed ``slack`` on one capture hold
-  path at SS, short by 0.066 ps (``cluster1_awvalid`` into a lag register of
-  the shadow copy), and its constraint audits, goals and record had not ended when this was written. In release run R2, ``sdc`` failed on the
+* The block is not signed off. Run R4 meets setup and hold in every mode and
+  corner, and fails ``clocks`` on the ``sclk`` port skew in shift: the
+  registers that ``scan_en`` reaches count as port registers there, across
+  the four staggered groups, and only the data ports' shift registers are
+  listed as offsets. In release run R2, ``sdc`` failed on the
   shift port windows, which the locked limits read against the ``sclk`` pin
   edge while the constraints time each port against its own register (run
-  record T2 gives the fix and what it still breaks), and R3's ``sdc`` adds
+  record T2 gives the fix and what it still breaks), and R4's ``sdc`` adds
   ``scan_en``'s window (section Test mode and scan enable).
 * The macros' timing and power rest on typical views and the specification's
   estimates (section Buffer macro models).
-* DRC ran on 320 of the die's 459 windows over seven draws, all passing (runs
-  R2 and D1). The other 139 windows were not run.
+* DRC ran on 371 of the die's 459 windows of F13's layout over thirteen
+  draws, all passing (runs R4 and D2). The other 88 windows were not run.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, with the macros as black boxes, and extracted no device (run
   R2).

@@ -2507,6 +2507,14 @@ module teslin_xbar_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "wtimer_dead_address") begin
+      phase_wtimer_dead_address();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     if (test_name == "resp_timer") begin
       phase_resp_timer();
       finish_run();
@@ -2515,7 +2523,7 @@ module teslin_xbar_tb;
 
   initial begin
     wait (setup_done);
-    if (!(test_name inside {"workload", "latency", "firewall", "ordering", "wstall", "timeout", "ecc", "lockstep", "reset_fclk", "reset_rclk", "test_mode", "random", "page_end", "split_align", "late_accept", "cfg_reset", "ring_cut", "wtimer_busy", "wtimer_pair", "wtimer_address", "resp_timer"})) begin
+    if (!(test_name inside {"workload", "latency", "firewall", "ordering", "wstall", "timeout", "ecc", "lockstep", "reset_fclk", "reset_rclk", "test_mode", "random", "page_end", "split_align", "late_accept", "cfg_reset", "ring_cut", "wtimer_busy", "wtimer_pair", "wtimer_address", "wtimer_dead_address", "resp_timer"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end

@@ -400,6 +400,8 @@ package xbar_agents_pkg;
         if (awready) begin
           aw_entry.accepted = 1;
           aw_entry.accept_edge = now;
+          if (aw_entry.txn != null)
+            aw_entry.txn.address_accepted = 1;
           aw_count++;
           if (aw_timed)
             model.aw_blocked[index] = 0;

@@ -341,6 +341,7 @@ package xbar_ref_pkg;
     int          sent;
     int          hold_after = -1;
     bit          aw_done;
+    bit          address_accepted;
     bit          zero_strobes;
     bit          w_timeout_ok;
     bit          w_timed_out;
@@ -760,14 +761,31 @@ package xbar_ref_pkg;
       timeout_window_end.push_back(last);
     endfunction
 
-    // Beats taken from an initiator that the block has still to send
+    // Beats of a burst that wait in the initiator's port, because the target's W
+    // path is not yet taking that burst in
+    function bit in_port_register(write_txn x);
+      write_txn y;
+      if (x.present_edge == 0)
+        return 1;
+      foreach (w_order[x.target][n]) begin
+        y = w_order[x.target][n];
+        if (y == x)
+          return 0;
+        if (y.given < y.beats && !y.w_timed_out)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Beats taken from an initiator that the block can still send
     function int held_beats(int i);
       write_txn x;
       int       held;
       held = 0;
       foreach (write_order[i][n]) begin
         x = write_order[i][n];
-        if (x.allowed && !isolated[x.target] && !x.w_timed_out && x.given > x.sent)
+        if (x.allowed && !isolated[x.target] && !x.w_timed_out && x.given > x.sent
+            && (x.address_accepted || in_port_register(x)))
           held += x.given - x.sent;
       end
       return held;
@@ -775,7 +793,9 @@ package xbar_ref_pkg;
 
     // Mirror of the W timer of a target over the cycle before the coming edge.
     // The target cannot see the initiator's port, so the count takes the owing
-    // initiator's wvalid and the beats it gave that no target has taken yet.
+    // initiator's wvalid and the beats it gave that can still reach a target.
+    // Beats behind an address that its target has not accepted do not stop the
+    // count, because they cannot leave until it is accepted.
     function void w_timer_cycle(int t, logic w_valid, logic initiator_w_valid [INITIATORS]);
       write_txn x;
       int       limit;

@@ -253,6 +253,115 @@
     timer_case(32'h0, 32'h0, 4'b0000);
   endtask
 
+  // W timeout of a write whose initiator's other beats wait behind a dead address
+  task automatic phase_wtimer_dead_address();
+    write_txn to_ddr;
+    write_txn to_sram;
+    write_txn from_dma;
+    read_txn  check;
+    longint   pulse_edge;
+    longint   ended_edge;
+    longint   mark_edge;
+    int       waited;
+
+    set_phase("wtimer_dead_address: ddr never accepts, cluster0 withholds its sram beats, dma writes sram behind it");
+    timer_case(32'h0000_0014, 32'h0028_0000, 4'b0101);
+    targets[0].aw_stall = 1;
+
+    // Time out the ddr address with its four beats inside the block
+    to_ddr = write_burst(0, 8'h71, DDR_BASE + 40'h77_0000, 4);
+    wait_until_presented(to_ddr, 100);
+    waited = 0;
+    while (!(to_ddr.timed_out && write_answered(to_ddr)) && waited < 60) begin
+      cycles(1);
+      waited++;
+    end
+    pulse_edge = 0;
+    foreach (model.timeout_pulse_edges[n])
+      if (model.timeout_pulse_edges[n] > to_ddr.present_edge)
+        pulse_edge = model.timeout_pulse_edges[n];
+    $display("tb: ddr address at edge %0d, %0d beats taken, fault_timeout at edge %0d", to_ddr.present_edge,
+             to_ddr.given, pulse_edge);
+    if (to_ddr.given != 4 || !to_ddr.timed_out || !write_answered(to_ddr) || pulse_edge == 0)
+      fail($sformatf("wtimer_dead_address: ddr write not ended by its acceptance timeout (%0d beats taken, timeout %0d, answered %0d, pulse %0d)",
+                     to_ddr.given, to_ddr.timed_out, write_answered(to_ddr), pulse_edge != 0));
+
+    // Withhold every sram beat of cluster0, then let dma write behind it
+    to_sram = write_burst(0, 8'h72, SRAM_BASE + 40'h77_0000, 4, 3, BURST_INCR, 0, 1);
+    to_sram.hold_after = 0;
+    wait_until_presented(to_sram, 100);
+    cycles(10);
+    from_dma = write_burst(2, 8'h73, SRAM_BASE + 40'h77_1000, 4);
+    wait_until_presented(from_dma, 100);
+
+    // Wait for sram's W timeout and dma's B
+    ended_edge = 0;
+    waited = 0;
+    while (!write_answered(from_dma) && waited < 200) begin
+      cycles(1);
+      waited++;
+      if (to_sram.w_timed_out && ended_edge == 0) begin
+        ended_edge = edge_count;
+        to_sram.hold_after = -1;
+      end
+    end
+    if (ended_edge == 0)
+      fail($sformatf("wtimer_dead_address: no W timeout at sram within %0d cycles of cluster0's address", edge_count - to_sram.present_edge));
+    else
+      $display("tb: sram W timeout ended cluster0's burst %0d cycles after its address", ended_edge - to_sram.present_edge);
+    if (!write_answered(from_dma)) begin
+      fail("wtimer_dead_address: dma's sram write not answered within 200 cycles of its address");
+    end else begin
+      $display("tb: dma's sram write answered %0d cycles after its address", edge_count - from_dma.present_edge);
+      check_target_answered("wtimer_dead_address: dma behind cluster0", from_dma);
+    end
+
+    // Read back dma's data, then clear the dead address
+    to_sram.hold_after = -1;
+    wait_write(to_sram, 200);
+    check = read_back(from_dma, 2);
+    wait_read(check, 200);
+    fclk_reset();
+    cycles(10);
+
+    // Keep cluster0's ddr beats in its port behind a dma burst that dma withholds
+    set_phase("wtimer_dead_address: cluster0's ddr beats wait in its port behind dma, then behind an address ddr holds");
+    timer_case(32'h0, 32'h0028_0000, 4'b0101);
+    from_dma = write_burst(2, 8'h74, DDR_BASE + 40'h78_0000, 4);
+    from_dma.hold_after = 0;
+    wait_until_presented(from_dma, 100);
+    cycles(2);
+    targets[0].aw_stall = 1;
+    to_ddr = write_burst(0, 8'h75, DDR_BASE + 40'h78_1000, 2);
+    to_sram = write_burst(0, 8'h76, SRAM_BASE + 40'h78_0000, 4, 3, BURST_INCR, 0, 1);
+    to_sram.hold_after = 0;
+    wait_until_presented(to_ddr, 100);
+    wait_until_presented(to_sram, 100);
+    cycles(100);
+    if (to_ddr.given != 2 || to_ddr.sent != 0 || to_sram.w_timed_out)
+      fail($sformatf("wtimer_dead_address: with cluster0's beats in its port, %0d ddr beats taken, %0d sent, sram W timeout %0d",
+                     to_ddr.given, to_ddr.sent, to_sram.w_timed_out));
+
+    // Release dma, so that cluster0's beats move behind the held ddr address
+    from_dma.hold_after = -1;
+    mark_edge = edge_count;
+    waited = 0;
+    while (!to_sram.w_timed_out && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (!to_sram.w_timed_out)
+      fail("wtimer_dead_address: no W timeout at sram within 200 cycles of dma's release");
+    else
+      $display("tb: sram W timeout ended cluster0's burst %0d cycles after dma's release", edge_count - mark_edge);
+    to_sram.hold_after = -1;
+    targets[0].aw_stall = 0;
+    wait_drained("wtimer_dead_address: beats in the port", 1000);
+    check_target_answered("wtimer_dead_address: dma ahead of cluster0", from_dma);
+    check_target_answered("wtimer_dead_address: cluster0's ddr write", to_ddr);
+    timer_case(32'h0, 32'h0, 4'b0000);
+  endtask
+
   // Response timer limits of 1 to 3 with a target that answers in every cycle
   task automatic phase_resp_timer();
     read_txn  r [2];
@@ -287,5 +396,6 @@
     phase_wtimer_busy();
     phase_wtimer_pair();
     phase_wtimer_address();
+    phase_wtimer_dead_address();
     phase_resp_timer();
   endtask

@@ -173,9 +173,10 @@ sign-off checks.
        healthy sram write SLVERR and zero strobes.
      - medium
      - The W timer counts only while the initiator that owes the beats
-       presents none at its port and the block holds none of its beats.
+       presents none at its port and the block holds none of its beats that
+       can still be sent.
      - Protocol model; run ``timeout`` (stalled initiator, phases
-       ``wtimer_busy`` and ``wtimer_pair``).
+       ``wtimer_busy``, ``wtimer_pair`` and ``wtimer_dead_address``).
    * - MC-4
      - New beats overtake beats stored in the replay buffer when ``wready``
        returns.

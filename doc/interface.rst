@@ -347,8 +347,8 @@ The W timer of a target counts consecutive cycles, from the first cycle in
 which the burst's address is presented to the target, in which its W output
 has no beat and waits for the next beat of its oldest burst, the initiator that
 owes the beat presents none at its port, and the block holds none of that
-initiator's beats (in the port's input register, or in the W FIFO, replay
-buffer or W output register of either target). Any other cycle restarts it.
+initiator's beats that can still be sent (in the port's input register, or
+behind an address that its target has accepted). Any other cycle restarts it.
 The timer reads the port through its input register, so the timeout takes
 effect in the cycle after the count reaches the response limit. The block then
 completes the burst towards

@@ -349,8 +349,8 @@ here, and the interface specification should state it.
    * - MC-3
      - The W timer of a target counts only cycles in which the initiator that
        owes the beats presents no W beat at its port and the block holds none
-       of its beats (testbench run ``timeout``, phases ``wtimer_busy`` and
-       ``wtimer_pair``).
+       of its beats that can still be sent (testbench run ``timeout``, phases
+       ``wtimer_busy``, ``wtimer_pair`` and ``wtimer_dead_address``).
    * - MC-4
      - The switch stops taking W beats for a target only while the replay
        buffer can drain into the W FIFO. While the FIFO is full, new beats are

@@ -152,10 +152,14 @@ module xbar_write_path (
   // owe a handshake only for a beat whose address was accepted
   assign w_owed = t_wvalid && address_accepted[presented_entry];
 
-  // mark initiators with beats still to be sent from here
+  // mark initiators with beats that can still be sent from here: only beats of a
+  // burst whose address the target has accepted, since a beat behind an address
+  // that is never accepted can not leave
   assign buffered = (fifo_count != 4'd0) || (replay_count != 9'd0) || replay_inflight;
-  assign out_held = out_active && !filling && ((in_ptr != out_ptr) || buffered);
-  assign second_held = (order_tail == out_ptr + 2'd2) && order_started[!out_ptr[0]];
+  assign out_held = out_active && !filling && ((in_ptr != out_ptr) || buffered)
+                    && address_accepted[out_entry];
+  assign second_held = (order_tail == out_ptr + 2'd2) && order_started[!out_ptr[0]]
+                       && address_accepted[order_target_entry[!out_ptr[0]]];
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       holding[i] = !isolated && ((t_wvalid && presented_from[i])

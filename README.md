@@ -99,10 +99,6 @@ against the locked port window. Also open:
   buffer's output register).
 * The static drop on VSS is 2.36% against 2.4% at full load (R4): the 50 um
   array has 18 bumps where the 25 um columns had 33.
-* If a target never accepts a write address, the initiator's beats stay in
-  that target's W FIFO, and they then count as held by the block, so the other
-  target's W timer cannot time out a stall of that initiator. It needs a dead
-  target and a stalled initiator together.
 * The scan mode switch check delays only the delay line's cells, so the
   window's ends rest on the constraints' timing, not on the simulation.
 * `clocks` fails in R4 on the sclk port skew in shift. Since `scan_en` carries

@@ -82,6 +82,17 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en selects each shift group's clock between sclk and its delayed taps, so
+# it may change only while every group clock is low, and must settle before the
+# next rising edge. Its window counts from the falling edge of sclk (the SDC's
+# -clock_fall), at the sclk pin, in shift and in capture: the interface's 3.3 to
+# 3.9 ns after sclk falls.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [3.3, 3.9]
+against = "pin"
+
 # Every port in shift, against sclk from the test controller. The four shift
 # groups are clocked apart on purpose, so each port is timed against the clock
 # pin of its own register, and the staggered port registers are listed as offsets.

@@ -10,7 +10,7 @@ STAGE_ENV = BUILD_DIR='$(abspath $(BUILD))' NETLIST='$(abspath $(SYNTH_NETLIST))
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).def
 PIN_ORDER := flow/pins/$(TOP)_north_pins.csv
 # Die width of the frozen netlist's outline, which the pin order is laid out on
-PIN_ORDER_DIE_WIDTH := 262.656
+PIN_ORDER_DIE_WIDTH := 263.088
 PIN_ORDER_COMMAND = python3 $(FLOW_SCRIPTS)/pin_order.py doc/interface.rst --settings $(FLOW_SETTINGS) \
                     --die-width $(PIN_ORDER_DIE_WIDTH)
 SCAN_DB := $(BUILD)/scan/$(TOP).def

@@ -1,11 +1,12 @@
 # Writes the sign-off configuration's list of the registers at ports in shift mode ([[timing.offset]]).
 #
 # In shift the four groups take sclk 400 ps to 1 ns apart (design review DR-9), and the ports' registers lie in all
-# four, so the shift constraints time each port against its own register's clock pin. These registers are the
-# staggered port registers that the plan lists as offsets. A register is at a port in shift when a path that the
-# shift constraints time joins the two: it drives an output through logic, or an input reaches it at any pin but the
-# functional D of a scan flip-flop, which those constraints cut (scan_en is 1). The list follows the netlist only,
-# not its timing, so it is the same at every corner.
+# four, while the shift constraints time every port against the sclk pin edge. These registers are the staggered port
+# registers that the plan lists as offsets. A register is at a port in shift when a path that the
+# shift constraints time joins the two: it drives an output through logic, an input reaches it at any pin but the
+# functional D of a scan flip-flop, which those constraints cut (scan_en is 1), or scan_en reaches its SE pin, since
+# scan_en is timed as an input in shift. The list follows the netlist only, not its timing, so it is the same at
+# every corner.
 #
 # Reads OFFSET_NETLIST (the final netlist) and writes OFFSET_LIST.
 
@@ -18,11 +19,6 @@ read_libraries
 read_verilog $netlist_file
 link_design $design
 
-# The shift mode's case analysis and clock, as in the shift constraints
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-set_case_analysis 0 [get_ports {fclk rclk}]
-create_clock -name sclk -period 10000 [get_ports sclk]
-
 # Returns the instance name if the pin's cell is a flip-flop (a cell with a CLK pin that is not a clock gate)
 proc register_of {pin} {
     set cell [get_cells -of_objects $pin]
@@ -31,7 +27,23 @@ proc register_of {pin} {
     return [get_full_name $cell]
 }
 
+# Collect the scan flip-flops whose SE pin scan_en reaches, before it is held at 1 below
 set registers {}
+set scan_enables 0
+foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ne "SE"} continue
+    if {[set name [register_of $pin]] ne ""} {
+        dict set registers $name 1
+        incr scan_enables
+    }
+}
+if {!$scan_enables} { error "shift port registers: scan_en reaches no SE pin" }
+
+# Apply the shift mode's case analysis and clock, as in the shift constraints
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {fclk rclk}]
+create_clock -name sclk -period 10000 [get_ports sclk]
+
 set outputs 0
 foreach port [all_outputs] {
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
@@ -61,6 +73,6 @@ foreach name $names {
     puts $out "    \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $out "\]"
-puts $out "reason = \"the four shift groups take sclk 400 ps to 1 ns apart by design (design review DR-9), and the ports' registers lie in all four groups, so the shift constraints time each port against its own register's clock pin\""
+puts $out "reason = \"the four shift groups take sclk 400 ps to 1 ns apart by design (design review DR-9), and the ports' registers lie in all four groups: each scan input passes its group's taps, and scan_en reaches the SE pin of every scan flip-flop in every group, while every port is timed against the sclk pin edge\""
 close $out
-puts "shift port registers: [llength $names] registers at $inputs inputs and $outputs outputs, written to $output_file"
+puts "shift port registers: [llength $names] registers at $inputs inputs, $outputs outputs and $scan_enables SE pins, written to $output_file"

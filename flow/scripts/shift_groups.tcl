@@ -5,47 +5,20 @@
 # balanced fclk or rclk tree. With scan_en at 1 it takes sclk from a tap of one delay line, g steps down for group g.
 # scan_en changes only after the last tap has fallen, so the switch cannot glitch; the test-mode constraints time it.
 
-# Read the group of each scan register
+# Read the group of each scan register, and each chain's first register
+# Registers outside the chains, the reset synchronizers' first two stages, take group 0, the earliest, since their
+# reset inputs are timed against the sclk pin edge.
 set group_of {}
+set chain_heads {}
 set listing [open $build_dir/place/scan_chains.tsv]
 while {[gets $listing line] >= 0} {
     if {[string match #* $line]} continue
     lassign [split $line \t] chain group position register
     dict set group_of $register $group
+    if {$position == 0} { dict set chain_heads $chain [list $group $register] }
 }
 close $listing
 puts "Scan registers in the chain listing: [dict size $group_of]"
-
-# Find each group's span in x, and the borders halfway between neighbours
-set spans {}
-dict for {register group} $group_of {
-    set inst [$block findInst $register]
-    if {$inst eq "NULL"} { fail_check "$register of the chain listing is not in the layout" }
-    set x [lindex [$inst getLocation] 0]
-    if {[dict exists $spans $group]} {
-        lassign [dict get $spans $group] low high
-        dict set spans $group [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
-    } else {
-        dict set spans $group [list $x $x]
-    }
-}
-set borders {}
-for {set group 1} {$group < $scan_groups} {incr group} {
-    set left [lindex [dict get $spans [expr {$group - 1}]] 1]
-    set right [lindex [dict get $spans $group] 0]
-    lappend borders [expr {($left + $right) / 2}]
-}
-
-# Places a register that is not in a chain by its x, such as a reset synchronizer stage
-proc group_by_x {inst} {
-    global borders
-    set x [lindex [$inst getLocation] 0]
-    set group 0
-    foreach border $borders {
-        if {$x >= $border} { incr group }
-    }
-    return $group
-}
 
 # Returns the centre of a cell in database units
 proc centre {inst} {
@@ -88,6 +61,39 @@ for {set step 1} {$step < $scan_groups} {incr step} {
 }
 puts "sclk delay line: [expr {$scan_groups - 1}] steps of $shift_step_cells $shift_delay_cell cells"
 
+# Delay each scan input by its chain's taps
+# Every shift port is timed against the sclk pin edge, while a chain's first register takes sclk from its group's tap.
+# The same cells ahead of its SI make the scan input follow that clock at every corner, and the shift hold stage pads
+# what the root and the tree below it add.
+set input_delay_cells {}
+set input_delay_nets {}
+dict for {chain head} $chain_heads {
+    lassign $head group register
+    if {$group == 0} continue
+    set head [$block findInst $register]
+    if {$head eq "NULL"} { fail_check "$register of the chain listing is not in the layout" }
+    set scan_input [$head findITerm SI]
+    set previous [$scan_input getNet]
+    set drivers [lmap iterm [$previous getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $drivers] != 1} { fail_check "scan input of chain $chain has [llength $drivers] drivers" }
+    set driver [lindex $drivers 0]
+    set location [$driver getLocation]
+    set region_group [$driver getGroup]
+    $scan_input disconnect
+    for {set cell 0} {$cell < $group * $shift_step_cells} {incr cell} {
+        set delay [add_cell $shift_delay_cell scan_in_delay_${chain}_$cell $location]
+        if {$region_group ne "NULL"} { $region_group addInst $delay }
+        set output [odb::dbNet_create $block scan_in_delay_${chain}_$cell]
+        [$delay findITerm A] connect $previous
+        [$delay findITerm Y] connect $output
+        lappend input_delay_cells $delay
+        lappend input_delay_nets $output
+        set previous $output
+    }
+    $scan_input connect $previous
+}
+puts "Scan input delays: [llength $input_delay_cells] $shift_delay_cell cells"
+
 # Invert scan_en once for every root
 set shift_off_net [odb::dbNet_create $block scan_en_inverted]
 set inverter [add_cell INVx2_ASAP7_75t_R scan_en_inverter $line_location]
@@ -104,7 +110,7 @@ dict for {port mux} $roots {
         set inst [$iterm getInst]
         if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
         set register [$inst getName]
-        set group [expr {[dict exists $group_of $register] ? [dict get $group_of $register] : [group_by_x $inst]}]
+        set group [expr {[dict exists $group_of $register] ? [dict get $group_of $register] : 0}]
         dict lappend loads $group $iterm
     }
     dict for {group pins} $loads {
@@ -135,9 +141,9 @@ $port_buffer setLocation [expr {max($scan_en_pin, [$core xMin])}] [$core yMin]
 $port_buffer setPlacementStatus PLACED
 
 # Keep the line, the roots and the scan_en port buffer as built
-foreach inst [concat $line_cells $shift_roots [list $inverter $port_buffer]] {
+foreach inst [concat $line_cells $input_delay_cells $shift_roots [list $inverter $port_buffer]] {
     set_dont_touch [get_cells [$inst getName]]
 }
-foreach net $line_nets {
+foreach net [concat $line_nets $input_delay_nets] {
     set_dont_touch [get_nets [$net getName]]
 }

@@ -1,8 +1,6 @@
 # Teslin-XBAR scan shift mode
 # Times in ps, loads in fF.
 
-source /opt/signoff/sdc.tcl
-
 # Clock every register from sclk
 set_case_analysis 1 [get_ports test_mode]
 
@@ -39,70 +37,15 @@ if {[llength $group_roots]} { set_disable_timing -from A1 -to Y $group_roots }
 set_case_analysis 0 [get_pins *u_icg/ENA]
 
 # sclk ports
-# The four shift groups take sclk about 500 to 800 ps apart, so once the tree stands each port is timed against the
-# clock pin of its own registers: the latest of those that an input reaches, and the earliest of those that drive an
-# output. The sign-off configuration lists every register at a port in shift as an offset ('make offsets'), which takes
-# them out of sign-off's port skew about the mean. A port with no register takes the mean.
-set sclk_outside [at_mean_arrival sclk]
+# The tester times every port against the sclk pin edge. The four shift groups take sclk 0.3 to 2.7 ns after that edge
+# at SS, so each scan input passes its group's taps ahead of its chain's first register, the reset synchronizers take
+# group 0, and every output is launched well inside the cycle. The sign-off configuration lists every register at a
+# port in shift as an offset ('make offsets'), which takes them out of sign-off's port skew about the mean.
 set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {fclk rclk scan_en} ? [continue] : $port} }]
-
-# Returns the sclk arrival at a register clock pin, midway between early and late, or nothing
-proc sclk_arrival {pin} {
-    global sclk_arrivals
-    set name [get_full_name $pin]
-    if {![info exists sclk_arrivals($name)]} {
-        set command [list report_arrival $pin]
-        if {[info commands ::sta::scenes] ne "" && [llength [::sta::scenes]] > 1} {
-            lappend command -scene [[lindex [::sta::scenes] 0] name]
-        }
-        with_output_to_variable text $command
-        set sclk_arrivals($name) ""
-        if {[regexp {\(sclk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-            set sclk_arrivals($name) [expr {($early + $late) / 2.0}]
-        }
-    }
-    return $sclk_arrivals($name)
-}
-
-# Returns the words that time a port against its latest or earliest register, or the mean's
-proc port_clock {port side} {
-    global sclk_outside
-    if {[llength $sclk_outside] < 4} { return $sclk_outside }
-    if {$side eq "input"} {
-        set pins [get_fanout -from $port -endpoints_only -flat]
-    } else {
-        set pins [get_fanin -to $port -startpoints_only -flat]
-    }
-    set chosen ""
-    foreach cell [lsort -unique [lmap pin $pins { get_full_name [get_cells -of_objects $pin] }]] {
-        set clock_pin [get_pins -quiet $cell/CLK]
-        if {![llength $clock_pin] || [set arrival [sclk_arrival $clock_pin]] eq ""} continue
-        if {$chosen eq "" || ($side eq "input" ? $arrival > $best : $arrival < $best)} {
-            set chosen $clock_pin
-            set best $arrival
-        }
-    }
-    if {$chosen eq ""} { return $sclk_outside }
-    list -clock sclk -reference_pin $chosen
-}
-
-# Find every port's register first, since each new port delay makes the timer propagate again
-set port_clocks {}
-foreach port $data_inputs {
-    lappend port_clocks $port input [port_clock $port input]
-}
-foreach port [all_outputs] {
-    lappend port_clocks $port output [port_clock $port output]
-}
-foreach {port side outside} $port_clocks {
-    if {$side eq "input"} {
-        set_input_delay {*}$outside -max 2000 $port
-        set_input_delay {*}$outside -min 0 $port
-    } else {
-        set_output_delay {*}$outside -max 2000 $port
-        set_output_delay {*}$outside -min 0 $port
-    }
-}
+set_input_delay -clock sclk -max 2000 $data_inputs
+set_input_delay -clock sclk -min 0 $data_inputs
+set_output_delay -clock sclk -max 2000 [all_outputs]
+set_output_delay -clock sclk -min 0 [all_outputs]
 
 # Functional inputs of scan flops
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]

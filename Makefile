@@ -89,7 +89,6 @@ PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 
 # Picture of the cell classes, the generated tables of the documents, and the views for chip integration
 include flow/picture.mk
-include flow/docs.mk
 include flow/handoff.mk
 include flow/shift_current.mk
 include flow/results.mk

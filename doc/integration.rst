@@ -386,33 +386,16 @@ drives 5 fF. Sign-off met every budget with the block's setup slack at
 Shift port timing
 -----------------
 
-In ``shift`` the four groups take ``sclk`` about 400 ps to 1 ns apart. The
-locked limit gives every scan and test port a window of 0 to 2 ns against the
-``sclk`` edge at the block's pin, and the staggered port registers are listed
-as offsets for that pin timing. The current layout does not meet it yet (run
-R2, and ``signoff/pending``). Its shift constraints time each port against the
-clock pin of its own register: an input against the latest register that it
-reaches, and an output against the earliest register that drives it.
+Every scan and test port in ``shift`` is timed against the ``sclk`` edge at
+the block's pin: an input may change from 0 to 2 ns after ``sclk`` rises at the
+pin, and an output is valid from 2 ns before the next rising edge at the pin
+until that edge. Inside the block the four groups take ``sclk`` 0.3 to 2.7 ns
+after the pin edge at SS, and each scan input passes its group's delay taps, so
+you need not know which group a port reaches. ``test_mode`` is held at 1 in
+``shift`` and is not timed there. ``scan_en`` is timed against the falling edge
+of ``sclk`` at the pin, as the previous section gives.
 
-What the current layout meets is this. An input may change from 0 to 2 ns
-after ``sclk`` rises at its register, which is the arrival in the table below
-after ``sclk`` rises at the ``sclk`` pin. An output is valid from 2 ns before
-the next edge at its register until that edge, so take it in that window. The
-offset is the register's arrival less the mean shift arrival of all registers.
-Once the constraints time the ports against the pin edge (run record T2), an
-input may change from 0 to 2 ns after the edge at the pin, and the block pads
-its paths into the late groups.
-
-``test_mode`` is held at 1 in ``shift`` and is not timed there. ``scan_en``
-is timed against the falling edge of ``sclk`` at the pin, as the previous
-section gives. The AXI, fault and ring ports are timed the same way against
-their own registers.
-
-.. include:: generated/shift_ports.rst
-
-The table is generated from the layout of the run that its title names, by
-``make shift-port-table SHIFT_PORTS_RUN=NAME`` on that run's final layout. In
-``capture`` the ports keep the same 0 to 2 ns window against the mean
+In ``capture`` the ports keep the same 0 to 2 ns window against the mean
 ``sclk`` arrival, since capture is not staggered.
 
 Safety outputs

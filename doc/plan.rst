@@ -236,29 +236,38 @@ groups' means off the least offset and adds it to the most.
 Port timing in shift
 ~~~~~~~~~~~~~~~~~~~~
 
-The ports' registers lie in all four groups, so in shift they take ``sclk`` up to
-about 1.2 ns before or after the mean arrival of all registers at SS. The shift
-constraints therefore time each port against the clock pin of its own register:
-an input against the latest register that it reaches, an output against the
-earliest register that drives it. The sign-off configuration lists the registers
-at ports in shift as offsets, registers clocked apart for pin timing, so that
-sign-off's port skew about the mean leaves them out. ``make offsets`` writes the
-list from the final netlist under the shift case analysis: the registers that
-start a path to an output, and those that an input reaches at any pin but the
+The ports' registers lie in all four groups, so in shift they take ``sclk`` from
+0.3 to 2.7 ns after the edge at the ``sclk`` pin at SS. The locked window of 0 to
+2 ns counts from that pin edge, and the shift constraints time every input and
+output against ``-clock sclk`` alone. An output needs nothing more, because
+every group launches well after the edge and long before the next one. An input
+that reaches a late group would change before that group's edge, so the clock
+tree stage puts the delay line's cells ahead of each chain's first ``SI``: 16
+``HB4xp67_ASAP7_75t_SL`` cells for each tap step of the chain's group, 384 in
+all for the chains of groups 1 to 3. The scan input then follows its chain's
+clock at every corner, and the shift hold stage pads only what the root and the
+tree below it add. The two stages of each reset synchronizer that lie outside
+the chains hang on group 0, whose tap is the direct ``sclk``, so that the reset
+inputs need little padding within their functional bound.
+
+The sign-off configuration lists the registers at ports in shift as offsets,
+registers clocked apart for pin timing, so that sign-off's port skew about the
+mean leaves them out. ``make offsets`` writes the list from the final netlist:
+the registers whose ``SE`` pin ``scan_en`` reaches, since ``scan_en`` is timed
+as an input in shift, and under the shift case analysis the registers that
+start a path to an output and those that an input reaches at any pin but the
 functional D of a scan flip-flop, which the shift constraints cut. ``make
 check-offsets`` fails while the committed list differs from the final netlist's.
-The list holds no mode, so these registers are also left out of sign-off's port
-skew in ``func`` and ``capture``. The project's fclk skew check still measures
-every register against its own bar of 80 ps, and run F6, made before the list,
-found every port register within 18 ps of the mean in both modes.
+The list holds no mode, so these registers, every scan flip-flop among them,
+are also left out of sign-off's port skew in ``func`` and ``capture``. The
+project's fclk skew check still measures every register against its own bar of
+80 ps, and run F6, made before the list, found every port register within 18 ps
+of the mean in both modes.
 
-The locked limits read the shift port window of 0 to 2 ns against the clock
-pin of each port's own register, as the shift constraints time it, and the
-capture window against the mean arrival, since capture is not staggered. Run F9
-read both test modes against the mean, and there an output launched by group 0
-changed up to 1.24 ns early at SS, which no hold delay could mend without
-breaking the same port's budget in ``func``. The integration notes list each
-scan and test port with its group and its offset from the mean.
+The capture window counts from the mean arrival, since capture is not
+staggered. Run F9 read both test modes against the mean, and there an output
+launched by group 0 changed up to 1.24 ns early at SS, which no hold delay could
+mend without breaking the same port's budget in ``func``.
 
 Port buffers and hold in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -145,7 +145,6 @@ Verilator and rumur (for `make model` only).
 | `make signoff` | `make final`, the whole sign-off run, and `make signoff-checks` |
 | `make signoff-checks` | The project's own checks alone on the final layout, one after another: the offsets list, the pin order, floorplan, fclk skew, shift offsets, scan shift, scan mode switch, reset unknowns, SLVT share, hold-buffer share, the shift workload's static drop and the hand-off views |
 | `make results-tables RESULTS_RUN=... RESULTS_COMMIT=...` | The timing and drop tables of a whole sign-off run, for the documents |
-| `make shift-port-table SHIFT_PORTS_RUN=...` | The integration notes' table of shift ports with their groups and clock offsets |
 | `make drc-coverage DRC_RUNS=...` | The share of the die's DRC windows that several drc runs (other seeds) drew |
 
 The flow tools run with `THREADS=10` unless told otherwise: placement and routing

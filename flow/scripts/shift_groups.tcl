@@ -83,7 +83,7 @@ dict for {chain head} $chain_heads {
     for {set cell 0} {$cell < $group * $shift_step_cells} {incr cell} {
         set delay [add_cell $shift_delay_cell scan_in_delay_${chain}_$cell $location]
         if {$region_group ne "NULL"} { $region_group addInst $delay }
-        set output [odb::dbNet_create $block scan_in_delay_${chain}_$cell]
+        set output [odb::dbNet_create $block scan_in_tap_${chain}_$cell]
         [$delay findITerm A] connect $previous
         [$delay findITerm Y] connect $output
         lappend input_delay_cells $delay

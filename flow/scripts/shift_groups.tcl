@@ -64,7 +64,8 @@ puts "sclk delay line: [expr {$scan_groups - 1}] steps of $shift_step_cells $shi
 # Delay each scan input by its chain's taps
 # Every shift port is timed against the sclk pin edge, while a chain's first register takes sclk from its group's tap.
 # The same cells ahead of its SI make the scan input follow that clock at every corner, and the shift hold stage pads
-# what the root and the tree below it add.
+# what the root and the tree below it add. The cells stand at the register, so that the port buffer drives the long
+# wire and each delay cell a short one.
 set input_delay_cells {}
 set input_delay_nets {}
 dict for {chain head} $chain_heads {
@@ -74,11 +75,8 @@ dict for {chain head} $chain_heads {
     if {$head eq "NULL"} { fail_check "$register of the chain listing is not in the layout" }
     set scan_input [$head findITerm SI]
     set previous [$scan_input getNet]
-    set drivers [lmap iterm [$previous getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
-    if {[llength $drivers] != 1} { fail_check "scan input of chain $chain has [llength $drivers] drivers" }
-    set driver [lindex $drivers 0]
-    set location [$driver getLocation]
-    set region_group [$driver getGroup]
+    set location [$head getLocation]
+    set region_group [$head getGroup]
     $scan_input disconnect
     for {set cell 0} {$cell < $group * $shift_step_cells} {incr cell} {
         set delay [add_cell $shift_delay_cell scan_in_delay_${chain}_$cell $location]

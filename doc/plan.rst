@@ -307,50 +307,41 @@ about 4,300 um2 of logic, which with the 4,354 um2 of macros gave a core of abou
 S1) and 101,403 at four (run S2), about twice that. ``FW_REGIONS`` is therefore
 4, the smallest value that the specification allows. Even so the block misses
 the specification's estimate, and it is built at the size below. The
-floorplan script sizes the core from the synthesized cell area, 19,695 um2 with
-the macros (run F9), at 53%.
+floorplan script sizes the core from the synthesized cell area, 17,375 um2, and
+the macros' 4,354 um2 at 53% (run F16).
 
-.. list-table:: Size as built, stage by stage
+.. list-table:: Size as built, stage by stage (run F16)
    :header-rows: 1
 
    * - Stage
      - Standard cells
      - Added
-     - Run
-   * - Synthesis, 25,524 registers and 12 macros
-     - 101,911
+   * - Synthesis, 25,565 registers and 12 macros
+     - 102,926
      - 
-     - F9 to F11
    * - Placement, with port buffers and the repairs' buffers
-     - 115,790
-     - 13,879
-     - F10, F11
-   * - Clock trees and the functional hold repair (4,899 hold buffers)
-     - 121,403
-     - 5,613
-     - F10, F11
+     - 117,306
+     - 14,380
+   * - Clock trees, the scan input delays (384 cells) and the functional hold
+       repair (4,316 hold buffers)
+     - 122,811
+     - 5,505
    * - Routing and its repairs
-     - 121,785
-     - 382
-     - F10, F11
-   * - Shift hold stage (385 and 108 hold buffers)
-     - 122,263
-     - 478
-     - F10, F11
-   * - Capture hold stage (769 hold buffers with the port paths left out,
-       and 22 buffers and 16 resized cells against a slew of 280 ps)
-     - 123,054
-     - 791
-     - F11
+     - 123,110
+     - 299
+   * - Shift hold stage (594 and 50 hold buffers)
+     - 123,754
+     - 644
+   * - Capture hold stage (854 hold buffers with the port paths left out,
+       and 43 buffers and 41 resized cells against a slew of 280 ps)
+     - 124,650
+     - 896
+   * - Port hold stage (one buffer on each of 6 port paths)
+     - 124,656
+     - 6
 
-Fill, decap and tap cells are not counted. The die is 262.2 by 164.2 um and
-the core 255.3 by 159.8 um, and the utilization is 53.53% as placement starts
-(runs F8 and F9).
-
-The table is that of the frozen RTL. The mended RTL of commit 1e78c44 gives
-123,910 standard cells after the capture hold stage (run F12) on a die one
-macro grid step wider, 262.656 by 164.160 um, and the port hold stage adds
-four delay cells, for 123,914 (run F13).
+Fill, decap and tap cells are not counted. The die is 263.1 by 164.4 um and
+the core 256.2 by 160.1 um (run F16).
 
 The split by unit comes from a synthesis of the frozen RTL with every module
 kept and logic optimized across their borders (run S3). It counts 104,108

@@ -343,12 +343,12 @@ the macros' 4,354 um2 at 53% (run F16).
 Fill, decap and tap cells are not counted. The die is 263.1 by 164.4 um and
 the core 256.2 by 160.1 um (run F16).
 
-The split by unit comes from a synthesis of the frozen RTL with every module
-kept and logic optimized across their borders (run S3). It counts 104,108
-standard cells, 2.2% more than the flat synthesis that the layout takes, and
-the same 25,524 registers.
+The split by unit comes from a synthesis of the same RTL with every module
+kept and logic optimized across their borders (run S4). It counts 104,928
+standard cells, 1.9% more than the flat synthesis that the layout takes, and
+the same 25,565 registers.
 
-.. list-table:: Cells by unit at synthesis (run S3)
+.. list-table:: Cells by unit at synthesis (run S4)
    :header-rows: 1
 
    * - Unit
@@ -357,40 +357,41 @@ the same 25,524 registers.
      - Registers
    * - Port stages (skid buffers), both copies
      - 8,000
-     - 11,010
+     - 11,002
      - 4,296
    * - Firewalls, both copies
      - 16,000 at 8 regions, 8,000 at 4
-     - 8,014
+     - 8,062
      - 1,264
    * - Trackers, regulators, arbiters and target units, both copies
      - 16,000
-     - 33,292
-     - 9,284
+     - 33,540
+     - 9,296
    * - Write paths with their W FIFOs, both copies
      - 
-     - 10,618
-     - 3,004
-   * - Logic between the units of each copy, chiefly inverters (8,984)
+     - 10,700
+     - 3,032
+   * - Logic between the units of each copy, chiefly inverters (9,220)
      - 
-     - 14,636
+     - 14,984
      - 4
    * - Configuration registers and read-back, both copies
      - 6,000
-     - 9,252
+     - 9,314
      - 2,802
    * - Lag stages, injection mask, checkers, ECC codecs, ring nodes and
        synchronizers
      - 11,000
-     - 17,286
-     - 4,870
+     - 17,326
+     - 4,871
    * - Total
      - 57,000
-     - 104,108
-     - 25,524
+     - 104,928
+     - 25,565
 
 Only the firewalls came out at their estimate. The excess elsewhere has the
-causes below. The figures of F9 are counted on its synthesized netlist.
+causes below. The figures of F16 are counted on its synthesized netlist, and
+the last one on its final netlist as well.
 
 .. list-table:: Causes of the excess
    :header-rows: 1
@@ -402,39 +403,40 @@ causes below. The figures of F9 are counted on its synthesized netlist.
        scan twin (DFFHQN and SDFH) have an inverted output, and every register
        keeps its own polarity because sign-off's RTL check pairs registers by
        name and value.
-     - 13,176 of the 21,375 inverters sit directly behind a flip-flop output
-     - F9
+     - 13,640 of the 21,766 inverters sit directly behind a flip-flop output
+     - F16
    * - Resets on every data register of the copies. A register that reaches the compared
        vector must be reset, or the copies differ after power-up and the
        checkers raise a false mismatch.
-     - 22,124 of the 25,524 registers have a synchronous reset. The 2,775 of
+     - 22,096 of the 25,565 registers have a synchronous reset. The 2,785 of
        them without an enable take a gate of their own ahead of D.
-     - F9
+     - F16
    * - Eight-beat W FIFOs, one per target in each copy
-     - 3,004 registers in the write paths, 10,618 cells
-     - S1, S3
+     - 3,032 registers in the write paths, 10,700 cells
+     - S4
    * - Skid buffers on every input channel and on the targets' R and B
        channels, each with an output and a skid register
-     - 4,296 registers, 11,010 cells
-     - S3
+     - 4,296 registers, 11,002 cells
+     - S4
    * - Lag stages, which delay the shadow's inputs and the main copy's
        compared outputs by one cycle
      - 2,945 registers
-     - S1, F9
+     - F16
    * - Injection mask, a registered one-hot word over the compared vector
      - 1,393 registers
-     - S1, F9
-   * - Port buffers, the repairs' buffers, the clock trees and the hold buffers
-     - 21,063 cells between synthesis and the final layout, of which 6,301
-       are hold buffers
-     - F8, F9
+     - F16
+   * - Port buffers, the repairs' buffers, the clock trees, the hold buffers
+       and the scan input delays
+     - 21,730 cells between synthesis and the final layout, of which 5,933
+       are hold buffers and 384 scan input delays
+     - F16
 
 Most of the excess is kept by the kit, by lockstep or by the function. The
 recoverable excess is about 7,000 cells (an estimate): about half of the skid
-buffers' 11,010 cells, by merging each buffer's output register with the
+buffers' 11,002 cells, by merging each buffer's output register with the
 pipeline register behind it, and the 1,393 registers of the injection mask, by decoding the
 injected bit at its XOR gates. Taking the reset off storage that reaches a
-compared output only behind its valid bit saves up to 2,775 more gates. This
+compared output only behind its valid bit saves up to 2,785 more gates. This
 is an area recovery job after release 1.0, and no function is cut before it.
 
 Bands

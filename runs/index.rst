@@ -576,6 +576,16 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - pass
      - 
      - :doc:`d2_drc_coverage`
+   * - S4
+     - 0816932
+     - synthesis of the current RTL (F16's) with every module kept, in a scratch folder, for the cells by unit: 104,928 cells, 25,565 registers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 104,928
+     - :doc:`s4_cells_by_unit`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -42,10 +42,11 @@ progress "layout read, supply $supply V, sclk period $period ps"
 
 # Remove the derates and cut the data inputs
 # The derates bound variation for sign-off and would widen every arrival here. The tester changes the inputs at its
-# own strobe, not at the sclk edge, so their arcs are cut and only the registers launch.
+# own strobe, not at the sclk edge, and holds scan_en at 1 through the shift, so their arcs are cut and only the
+# registers launch.
 unset_timing_derate
 set data_inputs [lmap port [all_inputs -no_clocks] {
-    expr {[get_full_name $port] in {fclk rclk sclk test_mode scan_en} ? [continue] : $port}
+    expr {[get_full_name $port] in {fclk rclk sclk test_mode} ? [continue] : $port}
 }]
 set_disable_timing $data_inputs
 

@@ -2491,6 +2491,14 @@ module teslin_xbar_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "wtimer_presented") begin
+      phase_wtimer_presented();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     if (test_name == "wtimer_pair") begin
       phase_wtimer_pair();
       finish_run();
@@ -2523,7 +2531,7 @@ module teslin_xbar_tb;
 
   initial begin
     wait (setup_done);
-    if (!(test_name inside {"workload", "latency", "firewall", "ordering", "wstall", "timeout", "ecc", "lockstep", "reset_fclk", "reset_rclk", "test_mode", "random", "page_end", "split_align", "late_accept", "cfg_reset", "ring_cut", "wtimer_busy", "wtimer_pair", "wtimer_address", "wtimer_dead_address", "resp_timer"})) begin
+    if (!(test_name inside {"workload", "latency", "firewall", "ordering", "wstall", "timeout", "ecc", "lockstep", "reset_fclk", "reset_rclk", "test_mode", "random", "page_end", "split_align", "late_accept", "cfg_reset", "ring_cut", "wtimer_busy", "wtimer_presented", "wtimer_pair", "wtimer_address", "wtimer_dead_address", "resp_timer"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end

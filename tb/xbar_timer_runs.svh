@@ -164,6 +164,74 @@
     timer_case(32'h0, 32'h0, 4'b0000);
   endtask
 
+  // W timer of a write whose initiator's only beat in the block waits at the other target's W output
+  task automatic phase_wtimer_presented();
+    write_txn to_sram;
+    write_txn to_ddr;
+    read_txn  check [2];
+    longint   mark;
+    int       waited;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      set_phase($sformatf("wtimer_presented: the last beat of a %0d-beat cluster0 write waits at sram's W output, ddr response limit 30, sram 200",
+                          (variant == 0) ? 1 : 4));
+      timer_case({16'd30, 16'd0}, {16'd200, 16'd0});
+
+      // Stall sram on the last beat of cluster0's burst
+      to_sram = write_burst(0, 8'h81, SRAM_BASE + 40'h79_0000 + 40'(variant * 'h100), (variant == 0) ? 1 : 4);
+      to_ddr = write_burst(0, 8'h82, DDR_BASE + 40'h79_0000 + 40'(variant * 'h100), 4);
+      to_ddr.hold_after = 0;
+      waited = 0;
+      while (to_sram.sent < to_sram.beats - 1 && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      targets[1].w_stall = 1;
+
+      // Wait for ddr to accept its address with that beat alone inside the block
+      waited = 0;
+      while (!(to_ddr.address_accepted && to_sram.given == to_sram.beats && t_wvalid[1] === 1'b1) && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+
+      // Read the W output at the falling edge, once the design's registers have moved
+      @(negedge axi_clk);
+      mark = edge_count;
+      if (!to_ddr.address_accepted || to_sram.given != to_sram.beats || to_sram.sent != to_sram.beats - 1
+          || t_wvalid[1] !== 1'b1 || t_wlast[1] !== 1'b1 || to_ddr.given != 0 || model.held_beats(0) != 1)
+        fail($sformatf("wtimer_presented: no single held beat (ddr address accepted %0d, sram beats %0d given %0d sent, sram wvalid %0d wlast %0d, ddr beats given %0d, beats held %0d)",
+                       to_ddr.address_accepted, to_sram.given, to_sram.sent, t_wvalid[1], t_wlast[1], to_ddr.given,
+                       model.held_beats(0)));
+
+      // Hold the beat three times ddr's limit, then let cluster0 send its ddr beats
+      cycles(90);
+      $display("tb: sram W output held cluster0's last beat %0d cycles with ddr's address accepted, %0d ddr beats sent",
+               edge_count - mark, to_ddr.sent);
+      if (to_ddr.sent != 0 || to_ddr.w_timed_out || to_sram.sent != to_sram.beats - 1 || model.isolated[1])
+        fail($sformatf("wtimer_presented: while sram held the beat, %0d ddr beats sent, ddr W timeout %0d, sram beats sent %0d, sram isolated %0d",
+                       to_ddr.sent, to_ddr.w_timed_out, to_sram.sent, model.isolated[1]));
+      targets[1].w_stall = 0;
+      waited = 0;
+      while (to_sram.sent < to_sram.beats && waited < 20) begin
+        cycles(1);
+        waited++;
+      end
+      to_ddr.hold_after = -1;
+      wait_drained("wtimer_presented", 500);
+      check_target_answered("wtimer_presented: held at sram", to_sram);
+      check_target_answered("wtimer_presented: behind the held beat", to_ddr);
+
+      // Read both bursts back
+      check[0] = read_back(to_sram, 0);
+      check[1] = read_back(to_ddr, 0);
+      wait_read(check[0], 300);
+      wait_read(check[1], 300);
+      wait_drained("wtimer_presented: read back", 500);
+    end
+    timer_case(32'h0, 32'h0, 4'b0000);
+  endtask
+
   // W timers of two targets that expire for one initiator in the same cycle
   task automatic phase_wtimer_pair();
     write_txn x [3];
@@ -394,6 +462,7 @@
   // Every timer phase in turn
   task automatic run_timer_phases();
     phase_wtimer_busy();
+    phase_wtimer_presented();
     phase_wtimer_pair();
     phase_wtimer_address();
     phase_wtimer_dead_address();

@@ -107,10 +107,6 @@ against the locked port window. Also open:
   1,691 shift port registers of the data ports as offsets. Next step: let the
   offsets generator list the registers that `scan_en` reaches too (each keeps
   its group's clock, as the scan inputs' registers do), and run clocks again.
-* Mutant 8 of R4 (`presented_from` of the sram write path held at 0) is now
-  covered by the `wtimer_presented` phases of the `timeout` run, which were
-  shown failing only on a hand-made copy of the mutant, and the sign-off's
-  mutant check has not yet run on them.
 * `runs/signoff.csv` holds R4's figures.
 * The lockstep bench run flips only three of the 1,392 compared bits, and the
   testbench's timer mirrors predict expiries up to three cycles early

@@ -213,7 +213,7 @@ bench:
 # Sign-off: the layout from this checkout to GDS, the whole sign-off run, and the project's own checks of the targets
 # that it doesn't measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CHECKS := check-offsets check-pin-order floorplan-check clock-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
+SIGNOFF_CHECKS := check-offsets check-pin-order floorplan-check clock-skew port-skew shift-offsets check-scan-shift check-scan-mode-switch check-reset-unknowns \
                   check-slvt-share check-hold-share check-ir-shift check-views
 SIGNOFF_LAYOUT_ARGS := SKEW_STAGE=port_hold OFFSET_STAGE=port_hold NETLIST=$(abspath $(BUILD))/final/$(TOP).v
 # Cores for the sign-off run: its DRC windows, timing corners and netlist simulations run side by side

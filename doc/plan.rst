@@ -259,10 +259,12 @@ start a path to an output and those that an input reaches at any pin but the
 functional D of a scan flip-flop, which the shift constraints cut. ``make
 check-offsets`` fails while the committed list differs from the final netlist's.
 The list holds no mode, so these registers, every scan flip-flop among them,
-are also left out of sign-off's port skew in ``func`` and ``capture``. The
-project's fclk skew check still measures every register against its own bar of
-80 ps, and run F6, made before the list, found every port register within 18 ps
-of the mean in both modes.
+are also left out of sign-off's port skew in ``func`` and ``capture``. ``make
+port-skew`` holds them there instead: at SS and FF, in each of the two modes,
+every register on a port path lies within 5% of its clock's period or 30 ps,
+the larger, of the mean arrival of that clock's port registers. On F16 the
+worst is 11.5 ps at SS in ``func`` (limit 50 ps) and 16.3 ps in ``capture``
+(limit 500 ps).
 
 The capture window counts from the mean arrival, since capture is not
 staggered. Run F9 read both test modes against the mean, and there an output

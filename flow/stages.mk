@@ -96,7 +96,7 @@ clean::
 CTS_DB := $(BUILD)/cts/$(TOP).def
 GROUTE_DB := $(BUILD)/groute/$(TOP).def
 
-.PHONY: cts groute clock-skew clock-skew-case shift-offsets shift-offsets-case congestion-picture
+.PHONY: cts groute clock-skew clock-skew-case port-skew port-skew-case shift-offsets shift-offsets-case congestion-picture
 
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
@@ -120,6 +120,24 @@ clock-skew-case: $(CTS_DB) checks/clock_skew.tcl tests/cases/clock_skew_late_lea
 	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
 	! SKEW_STAGE=cts SKEW_CORNER=slow SKEW_EDIT='$(abspath tests/cases/clock_skew_late_leaf.tcl)' \
 	  $(STAGE_ENV) $(PNR_RUN) checks/clock_skew.tcl 2>&1 | tee $(BUILD)/cts/clock_skew_case.log
+
+# Skew of the port registers about their mean in func and capture, which the offsets list takes out of sign-off's
+# port skew, at each corner, one mode and corner a session
+PORT_SKEW_STAGE ?= port_hold
+PORT_SKEW = $(STAGE_ENV) PORT_SKEW_STAGE='$(PORT_SKEW_STAGE)' $(PNR_RUN) checks/port_skew.tcl
+
+port-skew: $(BUILD)/$(PORT_SKEW_STAGE)/$(TOP).def checks/port_skew.tcl $(SDC_FUNC) $(SDC_CAPTURE)
+	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	PORT_SKEW_MODE=func PORT_SKEW_CORNER=slow $(PORT_SKEW) 2>&1 | tee $(BUILD)/$(PORT_SKEW_STAGE)/port_skew_func_slow.log
+	PORT_SKEW_MODE=func PORT_SKEW_CORNER=fast $(PORT_SKEW) 2>&1 | tee $(BUILD)/$(PORT_SKEW_STAGE)/port_skew_func_fast.log
+	PORT_SKEW_MODE=capture PORT_SKEW_CORNER=slow $(PORT_SKEW) 2>&1 | tee $(BUILD)/$(PORT_SKEW_STAGE)/port_skew_capture_slow.log
+	PORT_SKEW_MODE=capture PORT_SKEW_CORNER=fast $(PORT_SKEW) 2>&1 | tee $(BUILD)/$(PORT_SKEW_STAGE)/port_skew_capture_fast.log
+
+# Shows the port skew check failing with one port register's clock behind eight extra buffers
+port-skew-case: $(BUILD)/$(PORT_SKEW_STAGE)/$(TOP).def checks/port_skew.tcl tests/cases/port_skew_late_register.tcl
+	$(if $(PNR_RUN),,$(error tools/tools.mk must define PNR_RUN, the router's command that runs a script and exits))
+	! PORT_SKEW_MODE=func PORT_SKEW_CORNER=slow PORT_SKEW_EDIT='$(abspath tests/cases/port_skew_late_register.tcl)' \
+	  $(PORT_SKEW) 2>&1 | tee $(BUILD)/$(PORT_SKEW_STAGE)/port_skew_case.log
 
 # Shift group offsets of the tree at each corner, one corner a session
 OFFSET_STAGE ?= cts

@@ -139,9 +139,10 @@ Verilator and rumur (for `make model` only).
 | `make pin-order` | Writes `flow/pins/teslin_xbar_north_pins.csv`, the north pin order, from the interface document's port tables; `make check-pin-order` fails while the committed file differs, and the floorplan check fails where a placed pin is not where the file puts it |
 | `make picture-blocks` | Picture of the final layout's cell classes: macros, main copy, shadow copy, port band and shared logic |
 | `make handoff` | The views for chip integration in `build/handoff`: routed database and DEF, GDS, LEF abstract, Liberty models of func at SS and FF, netlist, SPEF, SDC, pin order and a manifest; `make check-views` holds them to the layout, and `make check-views-case` shows it failing |
-| `make shift-current` | Estimate of the peak shift current, staggered and aligned (run E1) |
+| `make port-skew` | Skew of the port registers about their mean in func and capture at SS and FF, which the offsets list takes out of sign-off's port skew; `make port-skew-case` shows it failing |
+| `make shift-current` | Estimate of the peak shift current, staggered and aligned (run E2) |
 | `make signoff` | `make final`, the whole sign-off run, and `make signoff-checks` |
-| `make signoff-checks` | The project's own checks alone on the final layout, one after another: the offsets list, the pin order, floorplan, fclk skew, shift offsets, scan shift, scan mode switch, reset unknowns, SLVT share, hold-buffer share, the shift workload's static drop and the hand-off views |
+| `make signoff-checks` | The project's own checks alone on the final layout, one after another: the offsets list, the pin order, floorplan, fclk skew, port skew, shift offsets, scan shift, scan mode switch, reset unknowns, SLVT share, hold-buffer share, the shift workload's static drop and the hand-off views |
 | `make results-tables RESULTS_RUN=... RESULTS_COMMIT=...` | The timing and drop tables of a whole sign-off run, for the documents |
 | `make drc-coverage DRC_RUNS=...` | The share of the die's DRC windows that several drc runs (other seeds) drew |
 

@@ -84,8 +84,8 @@ sign-off checks.
      - medium
      - SLVT delay cells of about 500 ps at FF, and offsets measured across each
        group's spread.
-     - ``make shift-offsets`` on the routed layout: 701 to 892 ps at SS and
-       420 to 533 ps at FF, group spreads included (run F2).
+     - ``make shift-offsets`` on the routed layout: 771 to 999 ps at SS and
+       460 to 576 ps at FF, group spreads included (run F16).
    * - DR-10
      - The first band depths overfilled the port and shadow bands.
      - medium

@@ -7,16 +7,16 @@ and time it there. The port list and behaviour are in the interface document,
 and the build, floorplan and budgets in the implementation plan.
 
 Every figure names the run that gave it. The runs are listed, each with its
-record, in the project's Runs document. The latest whole sign-off run is R4,
-on commit 510dec3 (the layout of run F13), and its verdict is SIGNOFF FAIL, so
-the block is not signed off (section What was not checked).
+record, in the project's Runs document. The latest whole sign-off run is R5,
+on the layout of run F16 (commit 0816932), and its verdict is SIGNOFF PASS.
+Section What was not checked lists what that verdict leaves out.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 262.7 by 164.2 um (43,117 um2), 1.6:1 with its long
-edge to the north (run F13). It holds 123,914 standard cells and twelve buffer
-macros (run F13). You place it with its north edge against the bridge row, which
+The block is a rectangle of 263.1 by 164.4 um (43,259 um2), 1.6:1 with its long
+edge to the north. It holds 124,656 standard cells and twelve buffer macros
+(run F16). You place it with its north edge against the bridge row, which
 abuts it there.
 
 .. list-table:: Pins by edge
@@ -95,7 +95,7 @@ Bumps
 ``VDD`` and ``VSS`` enter the block on M9 from bumps on a 50 um array. The
 power grid stage places 18 bump pads of 16 um in three rows and six columns,
 each column on the M9 straps of one net. No two bumps are closer than 50 um
-(layout of run F13).
+(layout of run F16).
 
 .. list-table:: Bump centres in the block, um
    :header-rows: 1
@@ -104,10 +104,10 @@ each column on the M9 straps of one net. No two bumps are closer than 50 um
      - x
      - y
    * - ``VDD``
-     - 6.33, 106.33, 206.33
+     - 6.54, 106.54, 206.54
      - 24.385, 74.385, 124.385
    * - ``VSS``
-     - 56.33, 156.33, 256.33
+     - 56.54, 156.54, 256.54
      - 24.385, 74.385, 124.385
 
 The middle row is centred on the macro band. The routed DEF carries each pad as
@@ -127,15 +127,15 @@ Supply currents
      - At 1.25 times
      - Run
    * - Full load (every port streaming, every macro active)
-     - 86.4 mW (run T4, previous RTL), of which about 41.6 mW in the macros
-     - 123 mA, about 13.7 mA per ``VDD`` bump
-     - 108 mW, 154 mA
-     - T4 (macro share from F5b)
+     - 87.4 mW, of which about 41.6 mW in the macros
+     - 125 mA, about 13.9 mA per ``VDD`` bump
+     - 109 mW, 156 mA
+     - R5 (macro share from F5b)
    * - Shift (half the flip-flops toggling at 100 MHz)
-     - 13.8 mW
+     - 14.0 mW
      - 20 mA
-     - 17.25 mW, 25 mA
-     - F13 (own checks)
+     - 17.5 mW, 25 mA
+     - F16 (own checks)
 
 The currents are the power divided by the 0.7 V supply. The macro power rests
 on the specification's estimates of 3.0 mW for each 256x64 or 128x64 macro and
@@ -152,23 +152,23 @@ Static drop
      - ``VSS``
      - Limit
      - Run
-   * - Full load (R4)
-     - 2.19% (15.3 mV)
-     - 2.36% (16.5 mV)
+   * - Full load
+     - 2.25% (15.7 mV)
+     - 2.18% (15.2 mV)
      - 2.4% at this power
-     - R4
-   * - Shift, at 1.25 times 13.8 mW
-     - 0.48% (3.34 mV)
-     - 0.39% (2.71 mV)
+     - R5
+   * - Shift, at 1.25 times 14.0 mW
+     - 0.45% (3.18 mV)
+     - 0.36% (2.52 mV)
      - 3%
-     - F13 (own checks)
+     - F16 (own checks)
 
 The block's limit is 3% at 1.25 times the full-load power, which is 2.4% at the
 full-load power itself. Each net is fed at its 9 bumps of the 50 um array. The
 drop of your grid and package adds to the block's. At 1.25 times full load the
-block's share is 2.74% on ``VDD`` and 2.95% on ``VSS`` (the R4 figures scaled by
+block's share is 2.81% on ``VDD`` and 2.73% on ``VSS`` (the R5 figures scaled by
 1.25), so if the chip holds the same 3%, your grid and package may drop at most
-0.26% on ``VDD`` and 0.05% on ``VSS`` at the block's bumps. That leaves the
+0.19% on ``VDD`` and 0.27% on ``VSS`` at the block's bumps. That leaves the
 package almost nothing, so plan the chip's budget for the block with this in
 mind.
 
@@ -180,7 +180,7 @@ so one ``sclk`` edge draws its charge in four humps. Estimated from each
 group's switched capacitance and clock arrival in 50 ps bins, the peak is
 about a third of what the same groups would draw aligned.
 
-.. list-table:: Peak current of one sclk edge, estimate (run E1, layout of 1d5b6ad)
+.. list-table:: Peak current of one sclk edge, estimate (run E2, layout of F16)
    :header-rows: 1
 
    * - Corner
@@ -189,20 +189,20 @@ about a third of what the same groups would draw aligned.
      - Aligned
    * - SS, 0.63 V
      - ``VDD``
-     - 59.1 mA
-     - 186.0 mA
+     - 53.4 mA
+     - 180.4 mA
    * - SS, 0.63 V
      - ``VSS``
-     - 63.8 mA
-     - 196.5 mA
+     - 57.7 mA
+     - 186.9 mA
    * - FF, 0.77 V
      - ``VDD``
-     - 155.5 mA
-     - 488.7 mA
+     - 140.5 mA
+     - 477.0 mA
    * - FF, 0.77 V
      - ``VSS``
-     - 160.1 mA
-     - 494.9 mA
+     - 145.2 mA
+     - 442.0 mA
 
 The estimate counts the charge of the nets' capacitance only. Cells' internal
 current, the macros and the package are left out, so the absolute peaks may be
@@ -243,29 +243,29 @@ A clock multiplexer in the block selects ``sclk`` for every register while
      - FF
      - Run
    * - ``fclk``, mean arrival at all registers
-     - 412.4 ps
-     - 232.9 ps
-     - F13 (own checks)
+     - 403.4 ps
+     - 228.3 ps
+     - F16 (own checks)
    * - ``fclk``, skew between all registers
-     - 62.4 ps
-     - 37.8 ps
-     - F13 (own checks)
+     - 60.5 ps
+     - 21.9 ps
+     - F16 (own checks)
    * - ``fclk``, mean arrival at the port registers, and their spread about it
-     - 400 ps, within 19.9 ps
-     - 226 ps, within 10.3 ps
-     - R2
+     - 405.1 ps, within 11.5 ps
+     - 228.9 ps, within 7.0 ps
+     - F16 (own checks)
    * - ``rclk``, the same at its port registers
-     - 407 ps, within 1.3 ps
-     - 220 ps, within 1.6 ps
-     - R2
+     - 408.8 ps, within 3.2 ps
+     - 223.3 ps, within 1.4 ps
+     - F16 (own checks)
    * - ``sclk`` in ``capture``, the same at the port registers
-     - 377 ps, within 19.8 ps
-     - 214 ps, within 10.4 ps
-     - R2
+     - 380.7 ps, within 16.3 ps
+     - 215.0 ps, within 7.0 ps
+     - F16 (own checks)
    * - ``sclk`` in ``shift``, mean arrival in groups 0 to 3
-     - 284, 1,162, 2,035 and 2,886 ps
-     - 157, 673, 1,184 and 1,693 ps
-     - F13 (own checks)
+     - 274, 1,174, 2,042 and 2,878 ps
+     - 154, 677, 1,187 and 1,686 ps
+     - F16 (own checks)
 
 The Liberty models of the hand-off give the port timing with the clock
 latency included, so you need the table only to balance your own clock tree
@@ -380,8 +380,8 @@ output changes no earlier than the edge.
 
 The constraints assume that a BUFx4 drives every input and that every output
 drives 5 fF. Sign-off met every budget with the block's setup slack at
-+7.0 ps at SS and hold slack at +25.6 ps at SS and +9.3 ps at FF in ``func``
-(run R2).
++24.8 ps at SS and hold slack at +15.5 ps at SS and +12.7 ps at FF in ``func``
+(run R5).
 
 Shift port timing
 -----------------
@@ -478,14 +478,8 @@ Note these points when you use the views:
   block's instance at the top, as ``check-views`` does, or its clock-to-output
   delays read about 5% short (768.6 against 806.4 ps at ``cluster0_rvalid`` at
   SS on F9's layout, in the check's development).
-* On F13's layout the check fails on one figure: the SS model gives
-  ``ddr_arready`` a setup time of -116.28 ps where flat timing gives
-  -114.03 ps, so the model lets that input arrive 2.25 ps later than the block
-  allows. Flat timing of the falling input ends worst at
-  ``u_target_reads.outstanding[1]``; the model's arc holds the figure of the
-  next endpoint, ``entry_discard[2]``. Give ``ddr_arready`` 2.3 ps more setup
-  margin at the top than the SS model asks. Every other figure of the check
-  agrees within 0.83 ps.
+* On F16's layout every figure of the check agrees with flat timing within
+  1.25 ps (``ring_out_data[7]``).
 * The models leave out exceptions with ``-through`` or ``-to``, which here are
   the ``scan_out`` maximum delay and its hold false path, so the ``func``
   models may be tight at ``scan_out``.
@@ -501,28 +495,26 @@ Note these points when you use the views:
 What was not checked
 --------------------
 
-* The block is not signed off. Run R4 meets setup and hold in every mode and
-  corner, and fails ``clocks`` on the ``sclk`` port skew in shift: the
-  registers that ``scan_en`` reaches count as port registers there, across
-  the four staggered groups, and only the data ports' shift registers are
-  listed as offsets. In release run R2, ``sdc`` failed on the
-  shift port windows, which the locked limits read against the ``sclk`` pin
-  edge while the constraints time each port against its own register (run
-  record T2 gives the fix and what it still breaks), and R4's ``sdc`` adds
-  ``scan_en``'s window (section Test mode and scan enable).
+* Sign-off's ``clocks`` check judges no port skew, since the offsets list,
+  which holds no mode, names every scan flip-flop. The project's port skew
+  check holds the port registers of ``func`` and ``capture`` to the same bar
+  instead (section Clocks).
+* The multicycle paths to the shift group roots' select pins rest on the scan
+  mode switch simulation, which delays only the delay line's cells, and the
+  constraints' timing of the window.
 * The macros' timing and power rest on typical views and the specification's
   estimates (section Buffer macro models).
-* DRC ran on 371 of the die's 459 windows of F13's layout over thirteen
-  draws, all passing (runs R4 and D2). The other 88 windows were not run.
+* DRC ran on 326 of the die's 459 windows of F16's layout over seven draws,
+  all passing (runs R5 and D3). The other 133 windows were not run.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, with the macros as black boxes, and extracted no device (run
-  R2).
+  R5).
 * Equivalence of the routed netlist with the RTL holds with ``scan_en`` at 0,
-  and 408 of its 78,819 compare points rest on 20,000 random cycles rather than
-  a proof (run R2).
+  and 558 of its 78,942 compare points rest on 20,000 random cycles rather than
+  a proof (run R5).
 * The kit has no antenna rules, so no antenna check was made.
 * The drop is static only. No dynamic drop and no electromigration limit was
-  checked, and the peak shift current is an estimate (run E1).
+  checked, and the peak shift current is an estimate (run E2).
 * The top level's own timing, drop and DRC with the block in place have not
   been run, and the Liberty models are checked only at a few named port paths
   of each interface.

@@ -586,6 +586,96 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - 
      - 104,928
      - :doc:`s4_cells_by_unit`
+   * - C13
+     - 62d8b02
+     - CI from a clean clone with an empty HOME: 11 passed, 0 failed, 23 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F14
+     - 9d65c2b
+     - make final from an empty build folder on a new machine: the W timer mend and the die two sites wider; routed to GDS, kept as the fall-back, not signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 123,118
+     - :doc:`r5_signoff`
+   * - F15
+     - a6c3d06, 9f0b578
+     - make final with the shift ports at the sclk pin edge, scan input delays at the port buffers and the reset synchronizers on group 0: sign-off's netlist reader refused the first (cell and net of one name), and the second left 9 delay cells over their slew and capacitance limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 124,638
+     - :doc:`r5_signoff`
+   * - F16
+     - 0816932
+     - make final with the scan input delays at the chains' first registers: shift hold -355 and -649 ps before the shift hold stage, +104 and +119 ps after; own checks all pass (run record R5)
+     - +19.2 (OpenROAD, func SS)
+     - 0
+     - +10.6 at FF (port paths, capture)
+     - 
+     - 0
+     - 124,656
+     - :doc:`r5_signoff`
+   * - R5
+     - 0816932 (inputs recorded at 5a46957)
+     - whole sign-off with --record on F16's layout, -j 12: SIGNOFF PASS, 28 pass; clocks passes with no port skew item judged (25,565 registers listed as offsets); 109 minutes
+     - +24.8
+     - 0
+     - +9.2 (capture, FF)
+     - 
+     - DRC passed
+     - 124,656
+     - :doc:`r5_signoff`
+   * - E2
+     - cd81c97
+     - make shift-current on F16's layout, after scan_en's arcs were cut: 53.4 against 180.4 mA on VDD at SS, staggered against aligned
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r5_signoff`
+   * - B2
+     - 5a46957
+     - signoff run --only bench,mutants -j 4: bench 17 of 17, mutants pass with survivors 22 and 97 (mutant 8 killed by wtimer_presented)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r5_signoff`
+   * - C14
+     - 0a409e0
+     - CI from a clean clone with an empty HOME, beside R5's constraint audits: 11 passed, 0 failed, 10.3 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - D3
+     - 0816932
+     - drc alone with seeds 1 to 6 on F16's layout: every draw passes; with R5's draw 326 of 459 windows (71.0%)
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - :doc:`d3_drc_coverage`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

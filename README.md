@@ -8,34 +8,32 @@ responses, timeouts with target isolation, and SEC-DED protected reorder and
 replay buffers in twelve SRAM macros. All logic but the macros and their codecs
 is built twice, and two checkers compare the copies in every cycle.
 
-![Cell classes of the final layout, run F13](doc/images/layout_blocks.png)
+![Cell classes of the final layout, run F16](doc/images/layout_blocks.png)
 
-The picture is the final layout of run F13 (commit 510dec3), drawn by
+The picture is the final layout of run F16 (commit 0816932), drawn by
 `make picture-blocks` with the routing left out: the main copy (blue) with its
 port and lag stages (orange) under the AXI pins at the top, the twelve macros
 (grey) across the middle with the codecs, wrappers and clock cells (magenta),
 and the shadow copy (green) at the bottom. A picture of the routing, from run
 F9, is in [doc/images/layout_routed.png](doc/images/layout_routed.png).
 
-**The design is not signed off, and release 1.0 has not been made.** The
-latest whole sign-off run, R4, ran with `--record` on commit 510dec3, on the
-layout that `make final` builds from it (run F13), and its verdict is SIGNOFF
-FAIL ([runs/r4_signoff.rst](runs/r4_signoff.rst)): 26 checks pass, among them
-slack (every mode and corner meets setup and hold), bench, coverage, mutants,
-equiv, rtl, crossings, gatesim, electrical, drc, lvs, power, ir, routing,
-constrained, exceptions and goals. `clocks` fails on the sclk port skew in
-shift (1.30 ns at SS against 0.5 ns), because `scan_en`, timed since 656b429,
-makes every scan flip-flop that it reaches a port register across the four
-staggered groups; `sdc` is open on the pending shift port windows and
-`scan_en`'s window.
+The latest whole sign-off run, R5, ran with `--record` on the layout that
+`make final` builds from commit 0816932 (run F16), and its verdict is
+**SIGNOFF PASS**: 28 checks pass and none fails
+([runs/r5_signoff.rst](runs/r5_signoff.rst)). The project's own checks pass on
+the same layout. The requirements sign a design off on `make signoff` from a clean checkout, which has not yet given a verdict on this commit. Release 1.0 has not been made.
+Two points temper the verdict, and both are listed below: sign-off's `clocks`
+check judges no port skew, because the offsets list names every scan
+flip-flop and holds no mode, so the project's `make port-skew` stands in for
+func and capture (a `tool:` row in `signoff/pending`); and the placed cell count
+misses the specification's estimate (pending).
 
-The RTL was frozen at commit 5a2b890 (declared at 5ab1607). Commit 1e78c44
-changes it to mend nine faults that tests at the ports found (the W timer,
-two W timeouts in one cycle, late-accepted reads, zero-strobe beats before
-the address, the response timer after the last handshake, a ring frame cut by
-`rclk_rst_n`, a ring response across an `fclk` reset, the split read's second
-address and the 4 KB rule), each with a testbench phase that fails before its
-mend ([tb/README.rst](tb/README.rst)).
+The RTL of the layout stands at commit 7670dc0. R5's report records the
+inputs of commit 5a46957, which differs from 0816932 only in the testbench
+and the documents: the testbench file changed in the work tree while R5's
+constraint audits ran, after its bench, coverage, gatesim and mutant checks
+had used the testbench of 0816932, and run B2 then ran the bench and mutant
+checks on 5a46957.
 
 The flow tools and their versions are listed in [tools/README.rst](tools/README.rst);
 the rest of the project calls them through `tools/tools.mk`.
@@ -43,81 +41,83 @@ the rest of the project calls them through `tools/tools.mk`.
 ## Targets and results
 
 Every figure names its run and commit; the runs are listed in
-[runs/index.rst](runs/index.rst), each with its record. F13 is the layout that
-`make final` builds from commit 510dec3, R4 the whole sign-off run on it with
+[runs/index.rst](runs/index.rst), each with its record. F16 is the layout that
+`make final` builds from commit 0816932, R5 the whole sign-off run on it with
 `--record`, and the own checks ran on it with `make signoff-checks`.
 
 | Target | Specification | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | setup +12.2 ps at SS, +152 ps at TT, +207 ps at FF; hold +17.6 ps at SS, +16.9 ps at TT, +13.2 ps at FF. The worst setup path is `dma_wvalid` into the dma W skid buffer's output register | R4 | 510dec3 |
-| Setup and hold, shift and capture, SS, TT and FF | slack 0 | shift setup +85.6 ps at SS (scan_en to an SE pin), hold +35.5 ps at SS, +24.4 ps at TT, +13.2 ps at FF; capture setup +38.5 ps at SS, hold +15.3 ps at SS, +12.8 ps at TT, +11.7 ps at FF | R4 | 510dec3 |
-| scan_en window (interface) | timed to the roots, SE pins and macro clock gates | 3.3 to 3.9 ns after sclk falls, held by the shift and capture constraints (slack above); the locked port window of 0 to 2 ns after the edge is missed by design (pending, reason in `signoff/pending`) | R4, T4 | 510dec3, 54404ff |
-| Port windows in shift, against the sclk pin edge (locked limit) | 0 to 2 ns | fail (pending) as in R2: the constraints time each port against its own register's clock pin; probe T2 gives the fix, and the fclk_rst_n recovery bound that it still breaks | R2 | 0faf02e |
-| Bumps | 50 um pitch | 18 bumps (9 VDD, 9 VSS) in three rows and six columns, 50 um apart | F13 | 510dec3 |
-| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | 2.19% VDD, 2.36% VSS at 86.4 mW (macros at the specification's estimates) | R4 | 510dec3 |
-| Clocks: sclk port skew in shift | at most 0.5 ns about the mean | **fail**: 1.30 ns at SS, 0.96 ns at TT, 0.77 ns at FF; 11,992 of 23,874 port registers over, the SE pins that scan_en reaches in all four groups (next step in the Open items) | R4 | 510dec3 |
-| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.48% VDD, 0.39% VSS at 1.25 times the shift power | F13 | 510dec3 |
-| fclk skew, func (own script) | 80 ps | 62.4 ps at SS, 37.8 ps at FF, extracted, macro clock pins included | F13 | 510dec3 |
-| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 759 to 941 ps at SS, 450 to 554 ps at FF | F13 | 510dec3 |
-| Peak shift current, staggered against aligned (estimate) | (the reason for the stagger) | 59.1 against 186.0 mA on VDD at SS, 155.5 against 488.7 mA at FF, in 50 ps bins | E1 | 1d5b6ad |
-| SLVT share of cells (own script) | at most 28% | 8.46% (10,488 of 123,914) | F13 | 510dec3 |
-| Hold buffers (own script) | under 8% of cell area | 2.72% (6,346 buffers) | F13 | 510dec3 |
-| North pin order (own script) | the bridge row's order, exact | 1,900 north pins at the positions of the committed pin order, generated for the 262.656 um die | F13 | 510dec3 |
-| Hand-off views (own script) | within 2 ps or 1% of flat timing | **fail**: LEF and pins agree; of the port timing figures, `ddr_arready` setup at SS is -116.28 ps in the Liberty model and -114.03 ps flat, 2.25 ps apart (the model is the optimistic side); the rest agree within 0.83 ps | F13 | 510dec3 |
-| Scan shift through every chain (own script) | every chain | 16 chains, 25,561 registers, on the routed netlist | F13 | 510dec3 |
-| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass with scan_en switched 3.3 and 3.9 ns after sclk falls, on the routed netlist with only the delay line's cells delayed | F13 | 510dec3 |
-| No control output unknown after reset (own script) | none | none of the 77 control outputs in 400 cycles, four-state RTL simulation | F13 | 510dec3 |
-| Outline (goal) | at most 43,300 um2 | 43,117 um2 (262.7 by 164.2 um) | F13 | 510dec3 |
-| Utilization at placement | 53% | 53.50% as placement starts | F12 | 36c6b4e |
-| Placed cells | about 50,000 (estimate) | 123,914 standard cells after routing and the three hold stages; missed (pending, cause in doc/plan.rst, section Size) | F13 | 510dec3 |
-| Read and write beats per cycle; request, read data and fault latency | 2.0 each; at most 4, 6 and 4 cycles | 2.00 and 2.00 beats, and 4, 4 and 3 cycles; bench 17 of 17 and goals 6 of 6 passed | R4 | 510dec3 |
-| Coverage of the RTL | 90% of lines and of branches | coverage check passed | R4 | 510dec3 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | mutants check passed, 3 survivors (listed in tb/README.rst) | R4 | 510dec3 |
-| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed with scan_en held at 0; rtl rests 726 of 78,942 compare points on 20,000 random cycles | R4 | 510dec3 |
-| DRC and LVS | no class beyond a stock block's | DRC passed on R4's 92 windows and on twelve more draws, 371 of 459 windows in all (80.8%, D2); LVS passed (metal traced to every pin, macros as black boxes) | R4, D2 | 510dec3 |
-| Electrical: slew, capacitance, fanout | Liberty's and the SDC's limits | pass, 19 of 19 items, `scan_en` with its port buffer | R4 | 510dec3 |
+| Setup and hold, func, SS, TT and FF | slack 0, extracted, 5% OCV | setup +24.8 ps at SS, +143 ps at TT, +196 ps at FF; hold +15.5 ps at SS, +17.6 ps at TT, +12.7 ps at FF. The worst setup path is `bridge_arvalid` into the bridge AR skid buffer's output register | R5 | 0816932 |
+| Setup and hold, shift and capture, SS, TT and FF | slack 0 | shift setup +40.3 ps at SS (scan_en to an SE pin), hold +37.1 ps at SS, +23.0 ps at TT, +13.0 ps at FF; capture setup +134.9 ps at SS, hold +13.7 ps at SS, +16.2 ps at TT, +9.2 ps at FF | R5 | 0816932 |
+| scan_en window (interface and locked limit) | 3.3 to 3.9 ns after sclk falls, at the sclk pin | met: the shift and capture constraints time scan_en to the roots, SE pins and macro clock gates at 3.3 to 3.9 ns after sclk falls, and sdc passes (31 of 31) | R5 | 0816932 |
+| Port windows in shift, against the sclk pin edge (locked limit) | 0 to 2 ns | met: every shift input and output is timed against `-clock sclk` alone, each scan input through its group's delay taps; sdc passes (31 of 31) | R5 | 0816932 |
+| Bumps | 50 um pitch | 18 bumps (9 VDD, 9 VSS) in three rows and six columns, 50 um apart | F16 | 0816932 |
+| Static IR drop, full load | 2.4% at the workload's power (3% at 1.25 times) | 2.25% VDD, 2.18% VSS at 87.4 mW (macros at the specification's estimates) | R5 | 0816932 |
+| Clocks: port skew about the mean | at most 0.5 ns in shift | clocks passes (6 of 6), but it judges no port skew item: the offsets list names all 25,565 registers (every scan flip-flop) and holds no mode. Own `make port-skew` stands in (5% or 30 ps about the mean): func 11.5 ps at SS and 7.0 ps at FF (limit 50 ps), capture 16.3 and 7.0 ps (limit 500 ps), F16 (`tool:` row in pending) | R5 | 0816932 |
+| Static IR drop, shift workload (own script) | 3% at 1.25 times shift power | 0.45% VDD, 0.36% VSS at 1.25 times the shift power | F16 | 0816932 |
+| fclk skew, func (own script) | 80 ps | 60.5 ps at SS, 21.9 ps at FF, extracted, macro clock pins included | F16 | 0816932 |
+| Shift group offsets, SS and FF (own script) | 400 ps to 1 ns | 771 to 999 ps at SS, 460 to 576 ps at FF | F16 | 0816932 |
+| Peak shift current, staggered against aligned (estimate) | (the reason for the stagger) | 53.4 against 180.4 mA on VDD at SS, 140.5 against 477.0 mA at FF, in 50 ps bins | E2 | cd81c97 |
+| SLVT share of cells (own script) | at most 28% | 9.09% (11,335 of 124,656) | F16 | 0816932 |
+| Hold buffers (own script) | under 8% of cell area | 2.59% (5,933 buffers) | F16 | 0816932 |
+| North pin order (own script) | the bridge row's order, exact | 1,900 north pins at the positions of the committed pin order, generated for the 263.088 um die | F16 | 0816932 |
+| Hand-off views (own script) | within 2 ps or 1% of flat timing | pass: LEF and pins agree, and every port timing figure agrees within 1.25 ps (`ring_out_data[7]`) | F16 | 0816932 |
+| Scan shift through every chain (own script) | every chain | 16 chains, 25,561 registers, on the routed netlist | F16 | 0816932 |
+| Scan mode switch (own script, R2-3) | one edge per sclk pulse | pass with scan_en switched 3.3 and 3.9 ns after sclk falls, on the routed netlist with only the delay line's cells delayed | F16 | 0816932 |
+| No control output unknown after reset (own script) | none | none of the 77 control outputs in 400 cycles, four-state RTL simulation | F16 | 0816932 |
+| Outline (goal) | at most 43,300 um2 | 43,260 um2 (263.1 by 164.4 um) ; goals 6 of 6 passed | R5 | 0816932 |
+| Utilization at placement | 53% | 53.47% as placement starts | F16 | 0816932 |
+| Placed cells | about 50,000 (estimate) | 124,656 standard cells after routing and the three hold stages; missed (pending, cause in doc/plan.rst, section Size) | F16 | 0816932 |
+| Read and write beats per cycle; request, read data and fault latency | 2.0 each; at most 4, 6 and 4 cycles | 2.00 and 2.00 beats, and 4, 4 and 3 cycles; bench 17 of 17 and goals 6 of 6 passed | R5 | 0816932 |
+| Coverage of the RTL | 90% of lines and of branches | coverage check passed | R5 | 0816932 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | mutants check passed; 3 survivors in R5, 2 in B2 with the bench of 5a46957, which kills mutant 8 (listed in tb/README.rst) | R5, B2 | 0816932, 5a46957 |
+| Equivalence, routed netlist to synthesis and RTL | proved | equiv and rtl passed with scan_en held at 0; rtl rests 558 of 78,942 compare points on 20,000 random cycles | R5 | 0816932 |
+| DRC and LVS | no class beyond a stock block's | DRC passed on R5's 92 windows and on six more draws, 326 of 459 windows in all (71.0%, D3); LVS passed (metal traced to every pin, macros as black boxes) | R5, D3 | 0816932 |
+| Electrical: slew, capacitance, fanout | Liberty's and the SDC's limits | pass, 19 of 19 items | R5 | 0816932 |
 | Release faults | each planted hazard caught | not run since R2 (a release run plants them) | R2 | 0faf02e |
-| CI time | aim at 20 minutes | 33 minutes beside the sign-off run R3 (C12), 11 of 11 steps; 10.6 minutes alone on cffe173 (C11) | C12, C11 | 88c4cca, cffe173 |
+| CI time | aim at 20 minutes | 10.3 minutes from a clean clone with an empty HOME, beside R5's constraint audits, 11 of 11 steps (C14) | C14 | 0a409e0 |
 
 ## Open items
 
-The misses of the command stand in `signoff/pending`: the placed cells
-(123,914 against the estimate of about 50,000; the recoverable excess is an
-area job after release 1.0), the shift port windows, and `scan_en`'s window
-against the locked port window. Also open:
+The rows of `signoff/pending` are the project's own, and sign-off judges
+none of them:
 
-* The hand-off views check fails on one figure by 0.25 ps over its tolerance:
-  `ddr_arready` setup at SS is -116.28 ps in the Liberty model and -114.03 ps
-  flat (F13). Flat timing of the falling input puts its worst endpoint at
-  `u_target_reads.outstanding[1]` (slack 1,114.03 ps) and the next at
-  `entry_discard[2]` (1,116.28 ps); the model's table holds the second
-  endpoint's figure, so the router's model writer keeps one endpoint for the
-  arc that is not the worst at zero slew, and the model reads 2.25 ps
-  optimistic there. The model writer has no option that changes it; the check
-  stays failing, and the integration notes give the figure.
-* Func setup at SS is met by 12.2 ps (R4, `dma_wvalid` into its W skid
-  buffer's output register).
-* The static drop on VSS is 2.36% against 2.4% at full load (R4): the 50 um
-  array has 18 bumps where the 25 um columns had 33.
-* The scan mode switch check delays only the delay line's cells, so the
-  window's ends rest on the constraints' timing, not on the simulation.
-* `clocks` fails in R4 on the sclk port skew in shift. Since `scan_en` carries
-  an input delay, sign-off counts the 23,874 registers whose SE pin it reaches
-  as port registers, while `signoff/teslin_xbar.offsets.toml` lists only the
-  1,691 shift port registers of the data ports as offsets. Next step: let the
-  offsets generator list the registers that `scan_en` reaches too (each keeps
-  its group's clock, as the scan inputs' registers do), and run clocks again.
-* `runs/signoff.csv` holds R4's figures.
+* The placed cell count, 124,656 against the estimate of about 50,000 (F16;
+  the recoverable excess is an area job after release 1.0, cause in
+  doc/plan.rst, section Size).
+* `tool:` `[[timing.offset]]` takes no mode, so the shift port registers that
+  it lists, every scan flip-flop since `scan_en` reaches their SE pins, also
+  leave sign-off's port skew in func and capture, and R5's `clocks` check
+  judged no port skew item. `make port-skew` stands in (table above).
+
+Also open:
+
+* The multicycle paths to the shift group roots' select pins
+  (`flow/sdc/teslin_xbar_scan_enable.sdc`, which sign-off notes as not proved
+  here) rest on the scan mode switch simulation, which switches `scan_en` at
+  both ends of its window but delays only the delay line's cells, so the
+  window's ends rest on the constraints' timing, not on the simulation. The
+  false path to the scan flip-flops' D pins in shift rests on the scan-enable
+  check in CI.
+* Func setup at SS is met by 24.8 ps and shift setup at SS by 40.3 ps (R5);
+  the shift hold stage reads the `scan_en` tree into group 0's SE pins at
+  12.5 ps, where sign-off reads 40.3 ps.
+* Group 0's upper shift offset to group 1 at SS is 999.3 ps, 0.7 ps inside
+  the window of 400 ps to 1 ns (F16), since group 0 now holds the reset
+  synchronizers.
+* The static drop on VDD is 2.25% against 2.4% at full load (R5), with 18
+  bumps on the 50 um array.
+* `runs/signoff.csv` holds R5's figures.
 * The lockstep bench run flips only three of the 1,392 compared bits, and the
   testbench's timer mirrors predict expiries up to three cycles early
   ([tb/README.rst](tb/README.rst), section Known weaknesses).
 
 ## Release 1.0
 
-Not made. A release run must pass with nothing open, and R2 failed on sdc,
-faults and record (above). The hand-off views of the current layout can be
-built with `make handoff`, and `make check-views` holds them to it; release 1.0
-waits for the shift port constraints to meet the locked pin timing.
+Not made. A release run (`signoff run --release`, which plants the faults)
+has not run on this layout; the last, R2, failed on sdc, faults and record.
+The hand-off views of the current layout can be built with `make handoff`,
+and `make check-views` holds them to it.
 
 ## Using the repository
 
@@ -148,7 +148,7 @@ Verilator and rumur (for `make model` only).
 
 The flow tools run with `THREADS=10` unless told otherwise: placement and routing
 repeat exactly only at a fixed thread count, and the recorded layouts of runs F5
-to F11 are the ones that 10 threads build.
+to F16 are the ones that 10 threads build.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 of your own under `/var/cache` if you want results to outlive the checkout.

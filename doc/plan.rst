@@ -7,8 +7,8 @@ application-domain bridge reach the LPDDR5X controller and the system SRAM
 through it, at 1.0 GHz in ASAP7. All logic except the twelve SRAM macros and the
 ECC codecs is built twice. The main copy drives the ports, a shadow copy repeats
 its work one cycle later, and two checkers compare the copies every cycle. The
-block is one flat level, ``teslin_xbar``, of 123,914 standard cells and 12
-macros after routing and the three hold stages (run F13). The specification's
+block is one flat level, ``teslin_xbar``, of 124,656 standard cells and 12
+macros after routing and the three hold stages (run F16). The specification's
 estimate of about 50,000 placed cells is missed, for the reasons that the Size
 section gives.
 
@@ -292,8 +292,8 @@ loaded, reads them tens of picoseconds short. A third ECO stage,
 ``port_hold``, times those paths in func and capture at SS and FF, one mode and
 one corner a session on the written parasitics, and puts one delay cell
 (``BUFx2``) on the branch of each register pin that an input port reaches with
-under 10 ps of hold, within that pin's func setup slack; on F13's layout it
-padded four such pins. The final layout is that of ``port_hold``.
+under 10 ps of hold, within that pin's func setup slack; on F16's layout it
+padded six such pins. The final layout is that of ``port_hold``.
 
 Floorplan and power
 -------------------

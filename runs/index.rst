@@ -676,6 +676,36 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - pass
      - 
      - :doc:`d3_drc_coverage`
+   * - C16
+     - c77618d
+     - CI from a clean clone with an empty HOME on a new machine, held to 5 cores beside F17 and R6: 11 passed, 0 failed, 45 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F17
+     - c77618d
+     - make final from a clean clone on a new machine, 31 minutes: the same cell count, slack and own check figures as F16; make signoff-checks, all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 124,656
+     - :doc:`r6_signoff`
+   * - R6
+     - c77618d
+     - make signoff THREADS=10 from the clean clone: 24 checks pass (slack, drc, ir, mutants among them, every figure equal to R5's). The constraint audits had not ended after 3 h 55 min, when the session had to land, so there is no verdict
+     - +24.8
+     - 0
+     - +9.2 (capture, FF)
+     - 
+     - DRC passed
+     - 124,656
+     - :doc:`r6_signoff`
 
 The cell area of P2 is 19,672 um2 at synthesis (S2), of which 4,265 um2 is
 macros, on a die of 263.1 by 164.4 um.

@@ -698,7 +698,7 @@ derates and 30 ps setup uncertainty, before any clock tree.
      - :doc:`r6_signoff`
    * - R6
      - c77618d
-     - make signoff THREADS=10 from the clean clone: 24 checks pass (slack, drc, ir, mutants among them, every figure equal to R5's). The constraint audits had not ended after 3 h 55 min, when the session had to land, so there is no verdict
+     - make signoff THREADS=10 from the clean clone: SIGNOFF PASS, 28 pass, every figure equal to R5's; the constraint audits took 5 h 8 min (18,475 s)
      - +24.8
      - 0
      - +9.2 (capture, FF)

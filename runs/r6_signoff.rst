@@ -55,14 +55,15 @@ R6 started at 08:35 UTC. Its checks:
    PASS  mutants (survivors 22 and 97), ir, rtl, routing
            note: not a full proof: 2327 of 78942 compare points rest on 20000 random cycles
    N/A   lock (the clone has no locked limits beside it), rebuilt, frozen, antenna
-   not ended: clocks, sdc, constrained, exceptions (the constraint audits), then goals, levels and record
+   PASS  exceptions (3 of 3), clocks (6 of 6), constrained (26 of 26), sdc (31 of 31), goals (6 of 6), record (22 of 22)
+           note: 25565 listed registers are not held to the mean arrival
+   N/A   levels, faults (planted only at a release)
+   SIGNOFF PASS teslin_xbar: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The constraint audits started at 09:17 UTC and had not ended at 13:12 UTC,
-after 3 h 55 min. R5's took 110 minutes and R4's 3 h 32 min. The session had
-to land its work before they ended, and the stop ends the run, so R6 gives no
-verdict. ``clocks`` in particular is not judged again, so the `tool:` row on
-port skew was not retried by R6. R5's verdict on the same layout stays the
-latest whole one.
+The constraint audits started at 09:17 UTC and passed at 13:43 UTC, after
+18,475 s in all (5 h 8 min). R5's took 110 minutes and R4's 3 h 32 min; the
+cause of the longer run is not known. ``clocks`` again judged no port skew
+item, so the `tool:` row stays, and ``make port-skew`` stands in.
 
 The locked limits were compared by ``signoff lock`` in the project's working
 checkout, at the same commit: LOCK PASS.

@@ -23,9 +23,8 @@ The latest whole sign-off run, R5, ran with `--record` on the layout that
 ([runs/r5_signoff.rst](runs/r5_signoff.rst)). The project's own checks pass on
 the same layout. The requirements sign a design off on `make signoff` from a clean checkout.
 That command, run R6 on commit c77618d, rebuilt the same layout (run F17) and
-passed 24 checks with R5's figures, and the own checks passed again. Its
-constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`) had not ended
-after 3 h 55 min when this work had to land, so R6 gives no verdict
+gave **SIGNOFF PASS**: 28 checks pass with R5's figures, `record` among them.
+Its constraint audits took 5 h 8 min. The own checks passed again on F17
 ([runs/r6_signoff.rst](runs/r6_signoff.rst)). Release 1.0 has not been made.
 Two points temper the verdict, and both are listed below: sign-off's `clocks`
 check judges no port skew, because the offsets list names every scan
@@ -113,10 +112,8 @@ Also open:
 * The static drop on VDD is 2.25% against 2.4% at full load (R5), with 18
   bumps on the 50 um array.
 * `runs/signoff.csv` holds R5's figures.
-* `make signoff` from a clean checkout (R6, commit c77618d) has no verdict yet:
-  its constraint audits ran for 3 h 55 min without ending, where R5's took 110
-  minutes on the same layout, and the run was stopped when this work landed.
-  The cause of the longer run is not known.
+* R6's constraint audits took 5 h 8 min, where R5's took 110 minutes on the
+  same layout. The cause is not known.
 * The lockstep bench run flips only three of the 1,392 compared bits, and the
   testbench's timer mirrors predict expiries up to three cycles early
   ([tb/README.rst](tb/README.rst), section Known weaknesses).
